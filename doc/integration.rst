@@ -1,0 +1,81 @@
+Lochsa-SCHED integration notes
+==============================
+
+Lochsa-SCHED is delivered as one hard macro, ``sched_top``, with its four
+slices already placed inside it. These notes list what the chip needs to
+know to place it, connect it, time it and program it. The ports and registers
+are specified in the interface specification.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``sched_top.gds`` and ``sched_slice.gds``
+   * - abstract
+     - ``sched_top.lef`` and ``sched_slice.lef``
+   * - timing
+     - ``sched_top_{slow,typical,fast}.lib`` and the same for the slice
+   * - netlist
+     - ``sched_top.v`` and ``sched_slice.v`` (with scan)
+   * - parasitics
+     - ``sched_top_{slow,fast}.spef``
+   * - constraints
+     - ``sched_top_func.sdc`` and ``sched_top_shift.sdc``
+
+Each view is written from the routed database of its level, and each timing
+view in an OpenROAD session of its own corner.
+
+Placement
+---------
+
+* The block is a strip of about 920 x 88 um between the processor array
+  (north) and the inter-chip link block (south).
+* The issue and enable pins of slice ``k`` are on the north edge above that
+  slice, so quadrant ``k`` of the processor array should sit directly north of
+  it.
+* Edge sync, AHB-Lite, clocks, resets and scan are on the south edge within
+  the span of the top's region, in the middle of the strip.
+* The block uses M1 to M7. Its supply pins are its M7 straps, which must be
+  joined from M8 and M9 above.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` runs at 770 MHz in the first stepping and 800 MHz in the next.
+  The block's insertion delay is given by its timing view; skew inside the
+  block is within 100 ps.
+* ``hclk`` runs at 400 MHz and is asynchronous to ``core_clk``. No phase
+  relation is assumed.
+* ``core_rst_n`` and ``hresetn`` are asynchronous. Hold each low for its
+  minimum length (16 ``core_clk`` cycles, 32 ``hclk`` cycles) with its clock
+  running. Either can be asserted alone.
+* In test, ``test_mode`` is held at 1. It bypasses the reset synchronizers
+  and opens the clock gates. ``scan_en`` selects shift, which runs at 100 MHz.
+  Chains hold at most 500 flip-flops each and do not mix clock domains.
+
+Link block
+----------
+
+The link block must order edges by the same rule as the sequencer: the lowest
+``(next_time - current_time) mod 2^24``, ties going to the lower root index.
+Each proposal gets exactly one go. A go that differs from the proposal is
+executed as given and sets ``STATUS.mismatch``.
+
+Programming
+-----------
+
+1. Clear ``CTRL.run`` and wait for ``STATUS.active`` to read 0.
+2. Write GROUP, CHILD, MASK and MAP of each slice, PERIOD_LOW and PERIOD_HIGH
+   of each root, each root's NEXT_LO, NEXT_HI and ROOT, and TIME_LO and
+   TIME_HI.
+3. Set ``CTRL.run``.
+
+Counters, status and the trace log can be read while running. Read a 64-bit
+trace record or the time as its low word followed by its high word.

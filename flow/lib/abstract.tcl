@@ -1,0 +1,36 @@
+source flow/lib/database.tcl
+
+# BLOCK VIEWS
+# One view a session: the outline as LEF, or the timing model of one corner. With several corners
+# loaded, every model would get the slow corner's clock-to-output.
+set view $::env(VIEW)
+set views_dir $build_dir/abstract
+file mkdir $views_dir
+
+if {$view eq "lef"} {
+    read_db $build_dir/3_place.odb
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef.part
+    file rename -force $views_dir/$design.lef.part $views_dir/$design.lef
+    exit
+}
+
+set corners [list $view]
+open_stage 3_place
+
+# write_timing_model counts an input's driving cell into every arc, the clock's too, so the
+# model is written from the functional constraints without their drivers.
+rename set_driving_cell port_driving_cell
+proc set_driving_cell {args} {}
+read_constraints func
+rename set_driving_cell {}
+rename port_driving_cell set_driving_cell
+
+# The top applies its own derates and uncertainty to the model's arcs, so neither is counted here.
+reset_timing_derate
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
+estimate_parasitics -placement
+set model $views_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $model.part
+file rename -force $model.part $model

@@ -1,0 +1,41 @@
+# DESIGN
+set design sched_slice
+set macros {fakeram7_64x256 fakeram7_128x64 fakeram7_64x28}
+array set block_lef {}
+array set block_liberty {}
+
+# SYNTHESIS
+# The slice's units keep their own netlists, so the floorplan can find them by name.
+set synth_keep_modules {
+    sched_slice_holding
+    sched_group_table
+    sched_picker
+    sched_mask_acc
+    sched_compactor
+    sched_issue_queue
+    sched_slice_cfg
+}
+set synth_blackboxes {}
+set synth_macros $macros
+
+# The first threshold gives the flops and tie cells. SLVT is left to timing repair.
+set vt_list {LVT RVT}
+set repair_vt_list {SLVT}
+
+# DFFHQx4 has no scan twin, and the scan and gate cells are placed by the flow.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN*_ASAP7*}
+
+# FLOORPLAN
+set corners {slow fast}
+set min_routing_layer M2
+set max_routing_layer M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
+
+# PLACEMENT
+set place_density 0.60
+set routing_adjustment 0.25
+set setup_margin_ps 0
