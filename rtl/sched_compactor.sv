@@ -51,7 +51,7 @@ module sched_compactor (
 
     assign list_final = list_open & ~scan_left & ~(|address_valid);
     assign draining_now = list_waiting | scan_left | (|address_valid) | (|push_valid);
-    assign spare_free = ~list_waiting_next & ~scanning_next;
+    assign spare_free = ~list_waiting_next;
     assign clear_valid = |lane_go;
 
     // LANES

@@ -35,8 +35,10 @@ module sched_sequencer (
     output logic [45:0] period_rdata
 );
 
-    // Search node: {valid, root[4:0], key[23:0]}
-    localparam int NodeBits = 30;
+    // Search node: {valid, rank[24:0], root[4:0]}
+    localparam int NodeBits = 31;
+    localparam int RankTop  = 29;
+    localparam int RankLow  = 5;
 
     logic [31:0]       enable;
     logic [31:0]       phase;
@@ -53,20 +55,22 @@ module sched_sequencer (
     logic [39:0] go_time;
     logic [4:0]  go_root;
     logic        go_rising;
-    logic [2:0]  execute;       // steps 1 to 3 after the go
+    logic [1:0]  execute;       // steps 1 and 2 after the go
     logic [22:0] half_period;
     logic [23:0] sum_low;
     logic        sum_carry;
     logic        state_write;
     logic [2:0]  settle;        // cycles until the search reflects the root state
 
-    logic [31:0][23:0]         key;
-    logic [31:0]               key_valid;
+    logic [31:0]               behind;      // next time below the current time in its low 24 bits
+    logic [31:0]               behind_held;
     logic [31:0][NodeBits-1:0] leaf;
     logic [15:0][NodeBits-1:0] level1;
+    logic [15:0][NodeBits-1:0] level1_held;
     logic [7:0][NodeBits-1:0]  level2;
     logic [7:0][NodeBits-1:0]  level2_held;
     logic [3:0][NodeBits-1:0]  level3;
+    logic [3:0][NodeBits-1:0]  level3_held;
     logic [1:0][NodeBits-1:0]  level4;
     logic [1:0][NodeBits-1:0]  level4_held;
     logic [NodeBits-1:0]       level5;
@@ -77,7 +81,7 @@ module sched_sequencer (
     // Lower root wins a tie, so a is always the lower-numbered side
     function automatic logic [NodeBits-1:0] earlier(input logic [NodeBits-1:0] a,
                                                     input logic [NodeBits-1:0] b);
-        if (a[NodeBits-1] && (!b[NodeBits-1] || a[23:0] <= b[23:0])) begin
+        if (a[NodeBits-1] && (!b[NodeBits-1] || a[RankTop:RankLow] <= b[RankTop:RankLow])) begin
             return a;
         end
         return b;
@@ -94,19 +98,20 @@ module sched_sequencer (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            execute <= 3'd0;
+            execute <= 2'd0;
         end else begin
-            execute <= {execute[1:0], go_taken};
+            execute <= {execute[0], go_taken};
         end
     end
 
     // PERIOD TABLE
-    // Register accesses are refused while a go can be in execution, so the two users never meet.
+    // The go's word is read in the cycle the go is taken, straight from the port. Register accesses are
+    // refused while a go can arrive, so the two users never meet.
     sched_sram_32x46 u_period_table (
         .clk   (clk),
-        .ce    (execute[0] | period_access),
+        .ce    (go_taken | period_access),
         .we    (period_access & period_write),
-        .addr  (execute[0] ? go_root : period_root),
+        .addr  (go_taken ? go_edge[5:1] : period_root),
         .wdata (period_wdata),
         .rdata (period_rdata)
     );
@@ -115,7 +120,7 @@ module sched_sequencer (
     assign half_period = go_rising ? period_rdata[45:23] : period_rdata[22:0];
 
     always_ff @(posedge clk) begin
-        if (execute[1]) begin
+        if (execute[0]) begin
             {sum_carry, sum_low} <= {1'b0, go_time[23:0]} + {2'b00, half_period};
         end
     end
@@ -156,14 +161,14 @@ module sched_sequencer (
     // Each root's word sits behind two clock gates (bits 31:0 and 39:32), so that all roots share one
     // write bus instead of a hold multiplexer per flop. Reset opens every gate and drives the bus to zero.
     assign new_time = {go_time[39:24] + 16'(sum_carry), sum_low};
-    assign low_bus  = !rst_n ? 32'd0 : execute[2] ? new_time[31:0] : write_data;
-    assign high_bus = !rst_n ? 8'd0 : execute[2] ? new_time[39:32] : write_data[7:0];
+    assign low_bus  = !rst_n ? 32'd0 : execute[1] ? new_time[31:0] : write_data;
+    assign high_bus = !rst_n ? 8'd0 : execute[1] ? new_time[39:32] : write_data[7:0];
 
     for (genvar r = 0; r < 32; r++) begin : g_root
         assign low_gate_enable[r]  = !rst_n | (next_low_write & (root_select == 5'(r))) |
-                                     (execute[2] & (go_root == 5'(r)));
+                                     (execute[1] & (go_root == 5'(r)));
         assign high_gate_enable[r] = !rst_n | (next_high_write & (root_select == 5'(r))) |
-                                     (execute[2] & (go_root == 5'(r)));
+                                     (execute[1] & (go_root == 5'(r)));
 
         sched_clock_gate u_low_gate (
             .clk         (clk),
@@ -211,51 +216,50 @@ module sched_sequencer (
         end
     end
 
-    // SEARCH STAGE 1: KEYS
-    always_ff @(posedge clk) begin
-        for (int r = 0; r < 32; r++) begin
-            key[r] <= next_time[r][23:0] - current_time[23:0];
-        end
-        key_valid <= enable;
-    end
-
-    // SEARCH STAGES 2 TO 4: MINIMUM TREE
+    // SEARCH ORDER
+    // The key (next_time - current_time) mod 2^24 orders roots exactly as the rank {behind, next_time[23:0]},
+    // where behind is the borrow of that subtraction. The borrow is registered first, then the tree
+    // compares ranks one level per cycle.
     always_comb begin
         for (int r = 0; r < 32; r++) begin
-            leaf[r] = {key_valid[r], 5'(r), key[r]};
+            behind[r] = next_time[r][23:0] < current_time[23:0];
+            leaf[r]   = {enable[r], behind_held[r], next_time[r][23:0], 5'(r)};
         end
         for (int i = 0; i < 16; i++) begin
             level1[i] = earlier(leaf[2*i], leaf[2*i+1]);
         end
         for (int i = 0; i < 8; i++) begin
-            level2[i] = earlier(level1[2*i], level1[2*i+1]);
+            level2[i] = earlier(level1_held[2*i], level1_held[2*i+1]);
         end
         for (int i = 0; i < 4; i++) begin
             level3[i] = earlier(level2_held[2*i], level2_held[2*i+1]);
         end
         for (int i = 0; i < 2; i++) begin
-            level4[i] = earlier(level3[2*i], level3[2*i+1]);
+            level4[i] = earlier(level3_held[2*i], level3_held[2*i+1]);
         end
         level5 = earlier(level4_held[0], level4_held[1]);
     end
 
     always_ff @(posedge clk) begin
+        behind_held <= behind;
+        level1_held <= level1;
         level2_held <= level2;
+        level3_held <= level3;
         level4_held <= level4;
         best_valid  <= level5[NodeBits-1];
-        best_root   <= level5[28:24];
+        best_root   <= level5[4:0];
     end
 
     // SETTLING
     // Any change of root state or time restarts the count, so a proposal never comes from stale keys.
-    assign state_write = execute[0] | execute[2] | time_low_write | time_high_write |
+    assign state_write = execute[0] | execute[1] | time_low_write | time_high_write |
                          next_low_write | next_high_write | root_write;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            settle <= 3'd4;
+            settle <= 3'd6;
         end else if (state_write) begin
-            settle <= 3'd4;
+            settle <= 3'd6;
         end else if (settle != 3'd0) begin
             settle <= settle - 3'd1;
         end

@@ -50,7 +50,7 @@ module sched_slice_cfg (
     logic         is_map;
     logic         dispatch;
     logic         needs_read;
-    logic         wide_access;
+    logic         staged_access;
     logic [2:0]   field;
     logic [255:0] mask_word;
     logic [255:0] source;
@@ -87,7 +87,7 @@ module sched_slice_cfg (
     assign is_map = request_addr[11];
     assign dispatch = (state == IDLE) & request_valid;
     assign needs_read = is_child | is_mask | (is_map & ~request_write);
-    assign wide_access = (dispatch & (is_child | is_mask)) | (state == WRITE_BACK);
+    assign staged_access = (dispatch & (is_child | is_mask)) | (state == WRITE_BACK);
 
     // 32-bit field within the staged word
     assign field = is_mask ? {request_addr[9], request_addr[1:0]} : {2'b00, request_addr[0]};
@@ -102,12 +102,12 @@ module sched_slice_cfg (
 
     assign memory_we = (state == WRITE_BACK) | (dispatch & is_map & request_write);
 
-    assign child_ce = wide_access & is_child;
+    assign child_ce = staged_access & is_child;
     assign child_addr = request_addr[7:1];
     assign child_wdata = staging[63:0];
 
-    assign mask_ce[0] = wide_access & is_mask & ~request_addr[2];
-    assign mask_ce[1] = wide_access & is_mask & request_addr[2];
+    assign mask_ce[0] = staged_access & is_mask & ~request_addr[2];
+    assign mask_ce[1] = staged_access & is_mask & request_addr[2];
     assign mask_addr = request_addr[8:3];
     assign mask_wdata = staging;
 
