@@ -302,8 +302,10 @@ valid/ready channel. ``esync_out_valid`` is high exactly while a proposal is
 offered. ``esync_in_ready`` is high only after the present proposal has been
 taken, while no edge is open, and while all slices are ready. A go is taken
 once per proposal. The scheduler never offers a proposal while the previous
-go is still being executed; the next proposal appears at most 12 cycles after
-a go is taken.
+go is still being executed. With ``CTRL.run`` set and a root enabled, the next
+proposal is offered exactly 10 cycles after the cycle in which the go is
+taken. After a close, ``esync_in_ready`` rises no earlier than 5 cycles after
+the close.
 
 AHB-Lite port
 -------------
@@ -324,7 +326,8 @@ cycle ``hreadyout`` low and ``hresp`` high, second both high), for:
   crossing a core reset cut off (see *Resets*).
 
 A write that ends with ERROR changes nothing. A read that ends with ERROR
-returns zero on ``hrdata``.
+returns zero on ``hrdata``. The ERROR response follows one wait cycle. A write
+to a read-only register ends with OKAY and changes nothing.
 
 Register map
 ------------
@@ -435,7 +438,7 @@ nothing. Within a slice's window ``s`` runs from 0 to 3, ``g`` from 0 to 127,
 to 31 and ``e`` from 0 to 255. The gaps between these ranges map to nothing.
 
 ``STATUS.active`` is 1 while ``CTRL.run`` is 1, while a proposal is on the port
-or its go is awaited, while an edge is open, and while any slice shows
+or its go is awaited or being executed, while an edge is open, and while any slice shows
 ``draining`` (a closed list whose map reads are not finished). So a table
 access gets ERROR until the last list has been read from the map, even with
 ``issue_ready`` held low; the descriptors already in the queue are unaffected
@@ -446,7 +449,8 @@ A child record is 16 bits: bit 15 ``valid``, bits 8:7 ``slice``, bits 6:0
 
 After a core reset every GROUP register is zero (no group ever matches),
 ``CTRL.run`` is 0, the current time, every next-edge time, ``enable`` and
-``phase`` are zero, and all counters are zero. The contents of PERIOD, CHILD,
+``phase`` are zero, all counters are zero, and the TIME_HI and trace captures
+are empty (a TIME_HI read returns zero until TIME_LO has been read). The contents of PERIOD, CHILD,
 MASK, MAP and the trace log are not cleared and are undefined until written.
 
 Trace record
@@ -470,9 +474,11 @@ One 64-bit record is written at each close.
    * - 7:0
      - cycles from start to close, saturating at 255
 
-The cycle count is at least the largest number of groups that one slice picked
-during the edge, plus 4, and at most that figure plus 24 when no list is being
-drained.
+The cycle count is the number of cycles from the start to the close. An edge
+in which no group is picked counts 7. With nothing else pending, each further
+link of a chain of children adds exactly 3 cycles when the child is in its
+parent's slice and exactly 6 when it is in another slice, and each further
+group picked in an unbroken run of one slice adds exactly 1.
 
 Resets
 ------
@@ -528,8 +534,12 @@ refuses requests until it sees the two toggles equal, after which it tells the
   that ends with ERROR is never performed later. After the reset ends, a
   transfer waits with ``hreadyout`` low until the core side is armed (at most
   40 ``hclk`` cycles) and is then performed normally.
-* **``hclk`` reset alone.** ``hreadyout`` is high and ``hresp`` OKAY while
-  ``hresetn`` is low, and no transfer is taken. A transfer cut off by the reset
+* **``hclk`` reset alone.** From the first ``hclk`` edge after ``hresetn``
+  falls until the reset ends, ``hreadyout`` is high, ``hresp`` OKAY and no
+  transfer is taken. The reset ends inside the bridge at the 2nd ``hclk`` edge
+  after ``hresetn`` rises, so the first transfer taken is one whose address
+  phase is sampled at the 3rd edge. One sampled at the 1st or 2nd edge gets
+  OKAY and has no effect. A transfer cut off by the reset
   is either performed whole, with its true address and data, or not at all;
   none is made up afterwards. The address, data and control of the crossing
   are held in registers that no reset clears and that load only while no
@@ -537,5 +547,12 @@ refuses requests until it sees the two toggles equal, after which it tells the
   ``hreadyout`` low until the core side is armed, and is then performed.
 * **Both together.** As for each alone; nothing is replayed or made up.
 
-A transfer in the first cycle after either reset ends is performed once and
-answered, though it may wait until the crossing is armed.
+A transfer in the first cycle after either reset ends (for ``hresetn``, the
+3rd ``hclk`` edge after it rises) is performed once and answered, though it
+may wait until the crossing is armed. After a core reset, the bridge sees
+the core domain in reset for up to two ``core_clk`` cycles plus three ``hclk``
+cycles after ``core_rst_n`` rises, through the reset synchronizer and a
+two-flop synchronizer. A transfer that starts in that window either ends with
+ERROR and is not performed, or waits and is performed: both outcomes are
+correct. A transfer that starts later waits until the crossing is armed and is
+performed.

@@ -87,7 +87,7 @@ module sched_ahb_bridge (
     assign address_phase = hsel & hready & htrans_active;
 
     // Transfer payload
-    // No reset, and loads only outside WAIT_ACK, so the core always finds it stable once it sees the toggle.
+    // No reset. It loads only outside WAIT_ACK, which keeps it still while the core can see a request.
     always_ff @(posedge hclk) begin
         if (hclk_rst_n) begin
             if (state == IDLE && address_phase) begin
@@ -103,7 +103,7 @@ module sched_ahb_bridge (
     end
 
     // Request toggle
-    // Without an armed core the toggle only copies the acknowledge, so no stale difference is ever taken as a request.
+    // Without an armed core the toggle copies the acknowledge, and a leftover difference cannot be read as a request.
     assign send = ((state == DATA) & ~held_bad & core_rst_n_h & armed_h) |
                   ((state == WAIT_ARM) & core_rst_n_h & armed_h);
 
@@ -194,8 +194,8 @@ module sched_ahb_bridge (
     );
 
     // Acknowledge reset delay
-    // The toggle is cleared 8 cycles after the core reset, by which time armed_h has fallen,
-    // so the hclk side never reads the cleared toggle as an acknowledge.
+    // The toggle is cleared 8 cycles after the core reset. By then armed_h has fallen, and the hclk side
+    // does not read the cleared toggle as an acknowledge.
     always_ff @(posedge core_clk) begin
         ack_rst_pipe <= {ack_rst_pipe[6:0], core_rst_n};
     end

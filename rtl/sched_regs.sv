@@ -182,7 +182,7 @@ module sched_regs (
 
     // PERIOD TABLE
     // A 32-bit write is a read-modify-write of the 46-bit word, keeping the other half here.
-    // The access is held off in reset so that a cut-off write never reaches the macro.
+    // The access is held off in reset to keep a cut-off write out of the macro.
     assign period_access = rst_n & ((accepted & period_space) | (state == PERIOD_WRITE));
     assign period_write  = (state == PERIOD_WRITE);
     assign period_wdata  = address[2] ? {req_wdata[22:0], kept_half} : {kept_half, req_wdata[22:0]};

@@ -78,7 +78,7 @@ module sched_sequencer (
     logic [4:0]                best_root;
     logic                      load;
 
-    // Lower root wins a tie, so a is always the lower-numbered side
+    // Side a is the lower-numbered one and wins a tie
     function automatic logic [NodeBits-1:0] earlier(input logic [NodeBits-1:0] a,
                                                     input logic [NodeBits-1:0] b);
         if (a[NodeBits-1] && (!b[NodeBits-1] || a[RankTop:RankLow] <= b[RankTop:RankLow])) begin
@@ -106,7 +106,7 @@ module sched_sequencer (
 
     // PERIOD TABLE
     // The go's word is read in the cycle the go is taken, straight from the port. Register accesses are
-    // refused while a go can arrive, so the two users never meet.
+    // refused while a go can arrive, and the two users do not meet.
     sched_sram_32x46 u_period_table (
         .clk   (clk),
         .ce    (go_taken | period_access),
@@ -158,7 +158,7 @@ module sched_sequencer (
     end
 
     // Next-edge times
-    // Each root's word sits behind two clock gates (bits 31:0 and 39:32), so that all roots share one
+    // Each root's word sits behind two clock gates (bits 31:0 and 39:32). All roots then share one
     // write bus instead of a hold multiplexer per flop. Reset opens every gate and drives the bus to zero.
     assign new_time = {go_time[39:24] + 16'(sum_carry), sum_low};
     assign low_bus  = !rst_n ? 32'd0 : execute[1] ? new_time[31:0] : write_data;
@@ -251,7 +251,7 @@ module sched_sequencer (
     end
 
     // SETTLING
-    // Any change of root state or time restarts the count, so a proposal never comes from stale keys.
+    // Any write of root state or time restarts the count, and no proposal is taken from stale ranks.
     assign state_write = execute[0] | execute[1] | time_low_write | time_high_write |
                          next_low_write | next_high_write | root_write;
 

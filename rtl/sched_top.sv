@@ -85,7 +85,7 @@ module sched_top (
     );
 
     // Reset pipeline
-    // Stage 2 feeds the slices, which register it once more, so slices and top leave reset on the same edge.
+    // Stage 2 feeds the slices. They register it once more and leave reset on the same edge as the top.
     always_ff @(posedge core_clk) begin
         rst_tree1 <= core_rst_sync_n;
         rst_tree2 <= rst_tree1;
@@ -316,7 +316,7 @@ module sched_top (
         .scan_out         (scan_out[31:24])
     );
 
-    // The top's own chain is stitched after synthesis
+    // Chains 39:32 are stitched after synthesis
     assign scan_out[39:32] = 8'd0;
 
     // ACTIVATION ROUTER

@@ -39,3 +39,6 @@ set test_ports {scan_en test_mode}
 set place_density 0.60
 set routing_adjustment 0.25
 set setup_margin_ps 0
+
+# PICTURE
+set image_resolution 0.6

@@ -1,0 +1,84 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${FLOW_BUILD:-build}
+out=$build/checks/four_state
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+testbench=tests/cases/four_state_tb.sv
+failures=0
+
+# ONE RUN
+# simulate NAME FILE...: the testbench over one set of design files, judged by its result line.
+simulate() {
+    local name=$1
+    shift
+    local dir=$out/$name
+    mkdir -p "$dir"
+    if ! timeout 900 iverilog -g2012 -s four_state_tb -o "$dir/four_state.vvp" "$testbench" "$@" \
+            > "$dir/compile.log" 2>&1; then
+        echo "FAIL four-state $name: Icarus does not compile it ($dir/compile.log)"
+        grep -m 5 -E 'error|Error' "$dir/compile.log" | sed 's/^/    /'
+        failures=$((failures + 1))
+        return
+    fi
+    timeout 1800 vvp -n "$dir/four_state.vvp" > "$dir/simulation.log" 2>&1
+    local status=$?
+    grep '^scan_out:' "$dir/simulation.log" | sed "s/^/four-state $name /"
+    local result
+    result=$(grep -E '^(PASS|FAIL) four-state:' "$dir/simulation.log" | tail -n 1)
+    if [[ $status -ne 0 || -z $result ]]; then
+        echo "FAIL four-state $name: simulation ended without a result (status $status, $dir/simulation.log)"
+        failures=$((failures + 1))
+        return
+    fi
+    echo "${result/four-state:/four-state $name:}"
+    if [[ $result == FAIL* ]]; then
+        failures=$((failures + 1))
+    fi
+}
+
+# The platform has Verilog models of the RVT cells only. Each LVT and SLVT cell has the same
+# function, so a copy of the netlist is simulated with RVT names. The slice netlist is built for
+# one CONE_BLOCKS value and has no parameter, so the top's override is removed from its copy.
+netlist_copy() {
+    local source=$1
+    local copy=$2
+    sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' "$source" \
+        | perl -0pe 's/sched_slice\s*#\(\s*\.CONE_BLOCKS\([^)]*\)\s*\)/sched_slice/g' > "$copy"
+}
+
+for tool in iverilog vvp perl; do
+    if ! command -v $tool > /dev/null; then
+        echo "FAIL four-state: $tool not found"
+        exit 1
+    fi
+done
+if [[ ! -d $cells ]]; then
+    echo "FAIL four-state: no cell models in $cells"
+    exit 1
+fi
+
+# A TEST CASE
+if [[ $# -gt 0 ]]; then
+    simulate "$@"
+    exit $((failures > 0))
+fi
+
+# RTL
+simulate rtl rtl/*.sv models/*.sv "$cells"/asap7sc7p5t_SEQ_RVT_*.v
+
+# NETLISTS
+top_netlist=$build/sched_top/1_synth.v
+slice_netlist=$build/sched_slice/1_synth.v
+if [[ -f $top_netlist && -f $slice_netlist ]]; then
+    mkdir -p "$out/netlist"
+    netlist_copy "$top_netlist" "$out/netlist/sched_top.v"
+    netlist_copy "$slice_netlist" "$out/netlist/sched_slice.v"
+    simulate netlist "$out/netlist/sched_top.v" "$out/netlist/sched_slice.v" models/*.sv \
+        "$cells"/asap7sc7p5t_*_RVT_*.v
+else
+    echo "four-state netlist: not run, $top_netlist or $slice_netlist is missing"
+fi
+
+exit $((failures > 0))
