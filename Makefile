@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci ci-function ci-flow bench early check-floorplan signoff
 

@@ -6,7 +6,7 @@ RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 YOSYS          ?= yosys
 OPENROAD       ?= openroad -no_init -no_splash -threads 4 -exit
 
-FLOW_LIB := $(addprefix flow/lib/,platform.tcl database.tcl report.tcl check.tcl layout.tcl scan.tcl)
+FLOW_LIB := $(addprefix flow/lib/,platform.tcl database.tcl report.tcl check.tcl layout.tcl scan.tcl modes.tcl)
 LIB_CACHE := $(FLOW_BUILD)/platform/lib
 
 export FLOW_HOME FLOW_BUILD CORE_PERIOD_PS RTL_FILES LIB_CACHE
@@ -42,6 +42,8 @@ $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v flow/lib/floorplan.tcl $$
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/2_floorplan.log flow/lib/floorplan.tcl
+	$$($(1)_ENV) STAGE=2_floorplan $$(OPENROAD) -log $$($(1)_DIR)/logs/2_floorplan_shift.log flow/lib/modes.tcl \
+		|| { rm -f $$@; exit 1; }
 
 $$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/2_floorplan.odb flow/lib/place.tcl $$(FLOW_LIB) $$($(1)_SETUP) \
 		$$($(1)_SDC) $(3) FORCE
@@ -49,6 +51,8 @@ $$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/2_floorplan.odb flow/lib/place.tcl $$(F
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/3_place.log flow/lib/place.tcl
+	$$($(1)_ENV) STAGE=3_place $$(OPENROAD) -log $$($(1)_DIR)/logs/3_place_shift.log flow/lib/modes.tcl \
+		|| { rm -f $$@; exit 1; }
 
 runs/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$($(1)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log $$($(1)_DIR)/logs/image.log flow/lib/image.tcl

@@ -244,7 +244,13 @@ module sched_regs (
                         end
                     end
                 end
-                PERIOD_DATA: state <= req_write ? PERIOD_WRITE : IDLE;
+                PERIOD_DATA: begin
+                    if (req_write) begin
+                        state <= PERIOD_WRITE;
+                    end else begin
+                        state <= IDLE;
+                    end
+                end
                 PERIOD_WRITE: state <= IDLE;
                 LOG_READ: begin
                     if (log_read_grant) begin

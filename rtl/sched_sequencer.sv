@@ -63,6 +63,7 @@ module sched_sequencer (
     logic [2:0]  settle;        // cycles until the search reflects the root state
 
     logic [31:0]               behind;      // next time below the current time in its low 24 bits
+    logic [31:0][23:0]         next_low;    // low 24 bits of each next time
     logic [31:0]               behind_held;
     logic [31:0][NodeBits-1:0] leaf;
     logic [15:0][NodeBits-1:0] level1;
@@ -220,10 +221,14 @@ module sched_sequencer (
     // The key (next_time - current_time) mod 2^24 orders roots exactly as the rank {behind, next_time[23:0]},
     // where behind is the borrow of that subtraction. The borrow is registered first, then the tree
     // compares ranks one level per cycle.
+    for (genvar r = 0; r < 32; r++) begin : g_next_low
+        assign next_low[r] = next_time[r][23:0];
+    end
+
     always_comb begin
         for (int r = 0; r < 32; r++) begin
-            behind[r] = next_time[r][23:0] < current_time[23:0];
-            leaf[r]   = {enable[r], behind_held[r], next_time[r][23:0], 5'(r)};
+            behind[r] = next_low[r] < current_time[23:0];
+            leaf[r]   = {enable[r], behind_held[r], next_low[r], 5'(r)};
         end
         for (int i = 0; i < 16; i++) begin
             level1[i] = earlier(leaf[2*i], leaf[2*i+1]);

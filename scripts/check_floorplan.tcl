@@ -12,7 +12,6 @@ namespace eval check {
     # Targets
     variable utilization_limit 52.0
     variable chain_limit 500
-    variable top_layer [dict create sched_slice M5 sched_top M7]
     # place_macro moves a macro onto the track grid, by less than one 0.048 um pitch.
     variable place_tolerance 0.1
 }
@@ -41,9 +40,13 @@ proc check::finish {} {
 }
 
 # GEOMETRY
-proc check::box {object} {
+proc check::box_dbu {object} {
     set box [expr {[string match *Rect $object] ? $object : [$object getBBox]}]
-    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc check::box {object} {
+    return [lmap value [box_dbu $object] {microns $value}]
 }
 
 proc check::overlap {a b} {
@@ -179,12 +182,6 @@ proc check::read_floorplan {} {
 
 check::run "floorplan settings" check::read_floorplan
 
-# A test case changes the database or a target here, after everything has been read.
-if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-    puts "case $::env(CHECK_CASE)"
-    uplevel #0 [list source $::env(CHECK_CASE)]
-}
-
 # UTILIZATION
 # Cells, taps and macros over the core, with fill and decap aside.
 proc check::utilization {} {
@@ -217,17 +214,17 @@ proc check::keepouts {} {
     }
     set halo_boxes {}
     foreach inst [srams] {
-        lappend halo_boxes [grow [box $inst] $halo_x $halo_y]
+        lappend halo_boxes [grow [box_dbu $inst] [dbu $halo_x] [dbu $halo_y]]
     }
     set macro_boxes {}
     foreach inst [macros] {
-        lappend macro_boxes [box $inst]
+        lappend macro_boxes [box_dbu $inst]
     }
     set in_halo {}
     set over_macro {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        set cell [box $inst]
+        set cell [box_dbu $inst]
         foreach area $macro_boxes {
             if {[overlap $cell $area]} {
                 lappend over_macro $inst
@@ -253,7 +250,8 @@ proc check::keepouts {} {
 }
 
 # PIN SIDES
-# Each rule is {patterns side x0 x1}, and the first rule that matches a port applies.
+# Each rule is {patterns side from to}, with the stretch of the edge that the pins must stand on.
+# The first rule that matches a port applies.
 proc check::pin_rules {} {
     lassign [box [[ord::get_db_block] getDieArea]] die_x0 die_y0 die_x1 die_y1
     if {$::level eq "sched_slice"} {
@@ -310,8 +308,8 @@ proc check::pin_sides {} {
             lassign $place pin_side x y
             set position [expr {$side eq "east" ? $y : $x}]
             if {$pin_side ne $side || $position < $from || $position > $to} {
-                lappend wrong [format "%s on %s at %.3f, not %s within %.3f to %.3f" \
-                    $name $pin_side $position $side $from $to]
+                lappend wrong [format "%s on %s at %.3f %.3f, not %s within %.3f to %.3f" \
+                    $name $pin_side $x $y $side $from $to]
             }
         }
         incr count
@@ -332,6 +330,10 @@ proc check::clock_pin {} {
     if {![llength $places]} {
         error "core_clk is not placed"
     }
+    # An SRAM stands over the pin when it covers the pin's x and starts within the first rows,
+    # so that the pin would not reach standard-cell rows.
+    set core [[ord::get_db_block] getCoreArea]
+    set row_limit [expr {[[ord::get_db_block] dbuToMicrons [$core yMin]] + 2.0}]
     set under {}
     foreach place $places {
         lassign $place side x
@@ -339,8 +341,8 @@ proc check::clock_pin {} {
             return [list 0 "core_clk on the $side edge"]
         }
         foreach inst [srams] {
-            lassign [box $inst] x0 - x1
-            if {$x >= $x0 && $x <= $x1} {
+            lassign [box $inst] x0 y0 x1
+            if {$x >= $x0 && $x <= $x1 && $y0 <= $row_limit} {
                 lappend under $inst
             }
         }
@@ -500,8 +502,11 @@ proc check::scan_flops {} {
 proc check::scan_sinks {net} {
     set found {}
     set nets [list $net]
+    set seen {}
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        if {$net in $seen} continue
+        lappend seen $net
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
                 lappend found $bterm
@@ -540,7 +545,7 @@ proc check::trace_chain {port} {
     while {1} {
         set sinks [scan_sinks $net]
         if {[llength $sinks] != 1} {
-            error "chain from $port branches or ends without a scan output, after [llength $flops] flops"
+            error "$port branches or ends without a scan output after [llength $flops] flops"
         }
         set sink [lindex $sinks 0]
         if {[string match *dbBTerm $sink]} {
@@ -555,14 +560,33 @@ proc check::trace_chain {port} {
     }
 }
 
-proc check::chains {} {
-    variable chain_limit
+# The setting gives the chain numbers of each clock, {core_clk {0 1 2}}, and chain n starts at scan_in[n].
+proc check::chain_plan {} {
     if {![info exists ::scan_chains]} {
         error "no scan_chains setting in flow/$::level/setup.tcl"
     }
+    if {[catch {dict size $::scan_chains}]} {
+        error "scan_chains {$::scan_chains} is not a list of clocks and chain numbers"
+    }
+    set plan {}
+    dict for {clock bits} $::scan_chains {
+        dict set plan $clock {}
+        foreach bit $bits {
+            if {![string is integer -strict $bit]} {
+                error "scan_chains {$::scan_chains} is not a list of clocks and chain numbers"
+            }
+            dict lappend plan $clock "scan_in\[$bit\]"
+        }
+    }
+    return $plan
+}
+
+proc check::chains {} {
+    variable chain_limit
+    set plan [chain_plan]
     set block [ord::get_db_block]
     set stitched 0
-    dict for {clock ports} $::scan_chains {
+    dict for {clock ports} $plan {
         foreach port $ports {
             set bterm [$block findBTerm $port]
             if {$bterm eq "NULL"} {
@@ -577,7 +601,7 @@ proc check::chains {} {
     set ok 1
     set figures {}
     dict for {clock members} $flops {
-        if {![dict exists $::scan_chains $clock]} {
+        if {![dict exists $plan $clock]} {
             set ok 0
             lappend figures "$clock [llength $members] flops and no chain"
         }
@@ -585,13 +609,15 @@ proc check::chains {} {
 
     # Before stitching
     if {!$stitched} {
-        dict for {clock ports} $::scan_chains {
+        dict for {clock ports} $plan {
             set count [expr {[dict exists $flops $clock] ? [llength [dict get $flops $clock]] : 0}]
             set chains [llength $ports]
             set figure "$clock $count flops on $chains chains"
             if {$chains * $chain_limit < $count} {
                 set ok 0
                 append figure " (over $chain_limit a chain)"
+            } elseif {$chains} {
+                append figure " (up to [expr {($count + $chains - 1) / $chains}] a chain)"
             }
             lappend figures $figure
         }
@@ -606,9 +632,13 @@ proc check::chains {} {
         }
     }
     set on_chain 0
-    dict for {clock ports} $::scan_chains {
+    dict for {clock ports} $plan {
         foreach port $ports {
-            set chain [trace_chain $port]
+            if {[catch {trace_chain $port} chain]} {
+                set ok 0
+                lappend figures $chain
+                continue
+            }
             incr on_chain [llength $chain]
             set figure "$port [llength $chain]"
             if {[llength $chain] > $chain_limit} {
@@ -637,10 +667,29 @@ proc check::chains {} {
 }
 
 # ROUTING LAYERS
+# The target is the top_layer of the level's limits, in its [routing] table.
+proc check::target_layer {} {
+    set file signoff/$::level.limits.toml
+    set handle [open $file]
+    set section {}
+    set layer {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*\[([^]]+)\]} $line -> name]} {
+            set section $name
+        } elseif {$section eq "routing" && [regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> value]} {
+            set layer $value
+        }
+    }
+    close $handle
+    if {$layer eq ""} {
+        error "no top_layer in the \[routing\] table of $file"
+    }
+    return $layer
+}
+
 proc check::routing_layers {} {
-    variable top_layer
     set tech [[ord::get_db] getTech]
-    set wanted [dict get $top_layer $::level]
+    set wanted [target_layer]
     if {![info exists ::max_routing_layer]} {
         error "no max_routing_layer setting in flow/$::level/setup.tcl"
     }
@@ -674,6 +723,8 @@ proc check::routing_layers {} {
             while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
                 if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
                     lappend levels [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+                } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+                    lappend levels [[[$decoder getVia] getTopLayer] getRoutingLevel]
                 } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
                     lappend levels [[$decoder getLayer] getRoutingLevel]
@@ -692,11 +743,18 @@ proc check::routing_layers {} {
     }
     set ok [expr {$::max_routing_layer eq $wanted && ![llength $above]}]
     set figure "max_routing_layer $::max_routing_layer (target $wanted), $routed routed signal nets,\
-        [llength $above] shapes above it"
+        [llength $above] nets or pins above it"
     if {[llength $above]} {
         append figure " ([join [lrange $above 0 2] {, }])"
     }
     return [list $ok $figure]
+}
+
+# TEST CASE
+# A test case changes the database or a target here, after everything has been read.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "case $::env(CHECK_CASE)"
+    uplevel #0 [list source $::env(CHECK_CASE)]
 }
 
 # CHECKS

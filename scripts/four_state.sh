@@ -4,12 +4,12 @@ cd "$(dirname "$0")/.."
 
 build=${FLOW_BUILD:-build}
 out=$build/checks/four_state
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 testbench=tests/cases/four_state_tb.sv
 failures=0
 
 # ONE RUN
-# simulate NAME FILE...: the testbench over one set of design files, judged by its result line.
+# simulate NAME FILE... runs the testbench over one set of design files and judges its result line.
 simulate() {
     local name=$1
     shift
@@ -38,17 +38,7 @@ simulate() {
     fi
 }
 
-# The platform has Verilog models of the RVT cells only. Each LVT and SLVT cell has the same
-# function, so a copy of the netlist is simulated with RVT names. The slice netlist is built for
-# one CONE_BLOCKS value and has no parameter, so the top's override is removed from its copy.
-netlist_copy() {
-    local source=$1
-    local copy=$2
-    sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' "$source" \
-        | perl -0pe 's/sched_slice\s*#\(\s*\.CONE_BLOCKS\([^)]*\)\s*\)/sched_slice/g' > "$copy"
-}
-
-for tool in iverilog vvp perl; do
+for tool in iverilog vvp; do
     if ! command -v $tool > /dev/null; then
         echo "FAIL four-state: $tool not found"
         exit 1
@@ -72,9 +62,11 @@ simulate rtl rtl/*.sv models/*.sv "$cells"/asap7sc7p5t_SEQ_RVT_*.v
 top_netlist=$build/sched_top/1_synth.v
 slice_netlist=$build/sched_slice/1_synth.v
 if [[ -f $top_netlist && -f $slice_netlist ]]; then
+    # The platform has Verilog models of the RVT cells only. Each LVT and SLVT cell has the same
+    # function, so copies of the netlists are simulated with RVT names.
     mkdir -p "$out/netlist"
-    netlist_copy "$top_netlist" "$out/netlist/sched_top.v"
-    netlist_copy "$slice_netlist" "$out/netlist/sched_slice.v"
+    sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' "$top_netlist" > "$out/netlist/sched_top.v"
+    sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' "$slice_netlist" > "$out/netlist/sched_slice.v"
     simulate netlist "$out/netlist/sched_top.v" "$out/netlist/sched_slice.v" models/*.sv \
         "$cells"/asap7sc7p5t_*_RVT_*.v
 else

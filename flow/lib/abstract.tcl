@@ -26,7 +26,7 @@ rename set_driving_cell {}
 rename port_driving_cell set_driving_cell
 
 # The top applies its own derates and uncertainty to the model's arcs, so neither is counted here.
-reset_timing_derate
+unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 

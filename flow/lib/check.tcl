@@ -58,6 +58,15 @@ proc check_macros {} {
     }
 }
 
+proc check_pins {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            check_failed "port [$bterm getName] is not placed"
+        }
+    }
+}
+
 proc check_legal_placement {} {
     if {[catch {check_placement -verbose} message]} {
         check_failed "placement: $message"

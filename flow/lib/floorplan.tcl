@@ -13,6 +13,7 @@ global_connect
 # CHECKS
 read_constraints func
 check_macros
+check_pins
 report_stage 2_floorplan
 finish_checks 2_floorplan
 

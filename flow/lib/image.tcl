@@ -2,7 +2,7 @@
 # Drawn without a display (QT_QPA_PLATFORM=offscreen), so the view is set by display options.
 # Standard cells are drawn only above a certain scale, which the level's resolution keeps.
 set level $::env(LEVEL)
-source flow/$level/setup.tcl
+set image_resolution [dict get {sched_slice 0.26 sched_top 0.26} $level]
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
 set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "runs/${level}_place.png"}]
 read_db $::env(BUILD_DIR)/$stage.odb

@@ -1,4 +1,5 @@
 source flow/lib/database.tcl
+source flow/lib/scan.tcl
 
 # SETUP
 open_stage 2_floorplan
@@ -18,6 +19,11 @@ report_stage 3_place_global
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains
+global_connect
+estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # Functional mode holds the test ports by case analysis, and repair_design leaves constant nets
@@ -41,6 +47,7 @@ set figures [report_stage 3_place]
 # CHECKS
 check_constraints
 check_macros
+check_pins
 check_legal_placement
 check_supplies
 finish_checks 3_place

@@ -75,6 +75,13 @@ abc -D $::env(CORE_PERIOD_PS) -constr $constraints {*}$liberty_args {*}$dont_use
 
 splitnets
 opt_clean -purge
+
+# The hardened blocks are built with their defaults, and OpenSTA reads no instance parameters.
+foreach module $synth_blackboxes {
+    foreach parameter $synth_blackbox_parameters {
+        setparam -unset $parameter t:$module
+    }
+}
 hilomap -singleton -hicell [cell_name TIEHIx1 $primary] H -locell [cell_name TIELOx1 $primary] L
 insbuf -buf [cell_name BUFx2 $primary] A Y
 

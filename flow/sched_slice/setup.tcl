@@ -16,6 +16,7 @@ set synth_keep_modules {
     sched_slice_cfg
 }
 set synth_blackboxes {}
+set synth_blackbox_parameters {}
 set synth_macros $macros
 
 # The first threshold gives the flops and tie cells. SLVT is left to timing repair.
@@ -34,11 +35,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set scan_enable_port scan_en
 set test_ports {scan_en test_mode}
+set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
 
 # PLACEMENT
 set place_density 0.60
 set routing_adjustment 0.25
 set setup_margin_ps 0
-
-# PICTURE
-set image_resolution 0.26

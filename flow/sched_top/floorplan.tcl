@@ -83,17 +83,26 @@ foreach inst $slice index {0 1 2 3} {
 # SOUTH PINS
 # Within the region's span. Chains of slices 0 and 1 at the west end and of slices 2 and 3 at the
 # east end, edge sync west with the sequencer, AHB east with the bridge, and core_clk in the middle.
+proc chain_ports {first last} {
+    set names {}
+    foreach direction {scan_in scan_out} {
+        for {set chain $first} {$chain <= $last} {incr chain} {
+            lappend names "$direction\[$chain\]"
+        }
+    }
+    return $names
+}
 set west_pins [concat \
-    [ports_matching {scan_in\[[0-9]\] scan_in\[1[0-5]\] scan_out\[[0-9]\] scan_out\[1[0-5]\]}] \
+    [chain_ports 0 15] \
     [ports_matching {esync_*}] \
     [ports_matching {core_rst_n scan_en test_mode}] \
-    [ports_matching {scan_in\[3[2-8]\] scan_out\[3[2-8]\]}]]
+    [chain_ports 32 38]]
 set east_pins [concat \
-    [ports_matching {hclk hresetn scan_in\[39\] scan_out\[39\]}] \
+    [ports_matching {hclk hresetn}] \
+    [chain_ports 39 39] \
     [ports_matching {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}] \
     [ports_matching {hrdata* hreadyout hresp}] \
-    [ports_matching {scan_in\[1[6-9]\] scan_in\[2[0-9]\] scan_in\[3[01]\] \
-        scan_out\[1[6-9]\] scan_out\[2[0-9]\] scan_out\[3[01]\]}]]
+    [chain_ports 16 31]]
 place_pin_row $west_pins south $region_x0 [expr {$center_x - 1.0}] $pin_layer_vertical
 place_pin_row {core_clk} south [expr {$center_x - 0.5}] [expr {$center_x + 0.5}] $pin_layer_vertical
 place_pin_row $east_pins south [expr {$center_x + 1.0}] $region_x1 $pin_layer_vertical

@@ -63,12 +63,16 @@ set_output_delay {*}$ahb -min 0 $ahb_out
 # SOUTH, TEST
 # Functional mode holds scan_en and test_mode by case analysis. The scan ports carry the
 # default half-period budget, chain 39 on hclk and every other chain on core_clk.
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[12][0-9]|3[0-8])\]|scan_en|test_mode}]
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[12][0-9]|3[0-8])\]}]
-set_output_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set core_chain_in {scan_en test_mode}
+set core_chain_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_chain_in "scan_in\[$chain\]"
+    lappend core_chain_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports $core_chain_in]
+set_input_delay {*}$core -min 0 [get_ports $core_chain_in]
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports $core_chain_out]
+set_output_delay {*}$core -min 0 [get_ports $core_chain_out]
 set_input_delay {*}$ahb -max [expr {0.50 * $hclk_period}] [get_ports {scan_in[39]}]
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$ahb -max [expr {0.50 * $hclk_period}] [get_ports {scan_out[39]}]

@@ -19,6 +19,7 @@ set synth_keep_modules {
     sched_ahb_bridge
 }
 set synth_blackboxes {sched_slice}
+set synth_blackbox_parameters {CONE_BLOCKS}
 # Every RTL file is read, the slice's SRAM wrappers too, so their macros must be known as well.
 set synth_macros [concat $macros {fakeram7_64x256 fakeram7_128x64 fakeram7_64x28}]
 set vt_list {LVT RVT}
@@ -34,11 +35,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set scan_enable_port scan_en
 set test_ports {scan_en test_mode}
+set scan_chains {core_clk {32 33 34 35 36 37 38} hclk {39}}
 
 # PLACEMENT
 set place_density 0.60
 set routing_adjustment 0.25
 set setup_margin_ps 0
-
-# PICTURE
-set image_resolution 0.6

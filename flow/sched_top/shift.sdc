@@ -37,10 +37,16 @@ set_input_delay {*}$ahb -min 0 $ahb_in
 set ahb_out [get_ports {hrdata[*] hreadyout hresp scan_out[39]}]
 set_output_delay {*}$ahb -max [expr {0.30 * $shift_period}] $ahb_out
 set_output_delay {*}$ahb -min 0 $ahb_out
-set core_in [get_ports -regexp {(issue[0-3]_ready|enable[0-3]_.*|esync_in_valid|esync_in_edge.*|esync_out_ready|scan_in\[([0-9]|[12][0-9]|3[0-8])\]|scan_en|test_mode)}]
+set core_in [get_ports {issue*_ready enable*_valid enable*_vector[*] esync_in_valid esync_in_edge[*] \
+    esync_out_ready scan_en test_mode}]
+set core_out [get_ports {issue*_valid issue*_lane_valid[*] issue*_desc[*] issue*_last enable*_ready \
+    esync_out_valid esync_out_edge[*] esync_in_ready}]
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_out {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max [expr {0.30 * $shift_period}] $core_in
 set_input_delay {*}$core -min 0 $core_in
-set core_out [get_ports -regexp {(issue[0-3]_.*|enable[0-3]_ready|esync_out_valid|esync_out_edge.*|esync_in_ready|scan_out\[([0-9]|[12][0-9]|3[0-8])\])}]
 set_output_delay {*}$core -max [expr {0.30 * $shift_period}] $core_out
 set_output_delay {*}$core -min 0 $core_out
 

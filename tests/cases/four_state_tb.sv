@@ -1,4 +1,4 @@
-// Four-state testbench of sched_top: after minimum-length resets, no control output may be X or Z.
+// Four-state testbench that checks every control output of sched_top is known after minimum-length resets.
 `timescale 1ps/1ps
 module four_state_tb;
 

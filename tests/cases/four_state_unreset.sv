@@ -1,4 +1,5 @@
 // Stand-in for sched_top in which no reset reaches the go-ready register.
+// Expected: FAIL four-state unreset: .*first esync_in_ready unknown
 module sched_top (
     input  logic        core_clk,
     input  logic        core_rst_n,
