@@ -281,6 +281,7 @@ never change while ``ready`` is low, and ``valid`` never depends on ``ready``.
   list it carries at least one descriptor.
 * Lists leave in edge order, one after the other, and a list is never mixed
   with the next.
+* A beat without ``issue{k}_last`` carries at least one descriptor.
 * At most 32 descriptors are held in the queue, 8 for each lane. With
   ``ready`` held high and no stall, each lane delivers one descriptor per
   cycle once its first descriptor has arrived.
@@ -451,7 +452,9 @@ After a core reset every GROUP register is zero (no group ever matches),
 ``CTRL.run`` is 0, the current time, every next-edge time, ``enable`` and
 ``phase`` are zero, all counters are zero, and the TIME_HI and trace captures
 are empty (a TIME_HI read returns zero until TIME_LO has been read). The contents of PERIOD, CHILD,
-MASK, MAP and the trace log are not cleared and are undefined until written.
+MASK, MAP and the trace log are not cleared. They are undefined until written,
+and they keep their contents through a core reset, except a word whose write
+the reset cut off, which is undefined.
 
 Trace record
 ~~~~~~~~~~~~

@@ -20,7 +20,6 @@ $(SCAN_SLICE)/4_scan.v $(SCAN_TOP)/4_scan.v: $(SCAN_BUILD)/%/4_scan.v: $(FLOW_BU
 		$(OPENROAD) -log $(SCAN_BUILD)/$*/logs/4_scan.log scripts/scan_shift.tcl
 
 # SHIFT THROUGH EVERY CHAIN
-
 .PHONY: scan-stitch-slice scan-stitch-top scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
 scan-stitch-slice: $(SCAN_SLICE)/4_scan.v
 scan-stitch-top: $(SCAN_TOP)/4_scan.v

@@ -282,6 +282,7 @@ def check(arguments):
          "--top-module", "scan_shift_tb", f"-GCHAINS={width}", "-Mdir", os.path.join(directory, "obj"),
          "-o", "scan_shift_tb", TESTBENCH, harness] + sources + models + memories,
         directory, "verilator build")
+    # The testbench stops with an error when a chain fails, so its verdict lines decide.
     log = os.path.join(directory, "simulation.log")
     try:
         run([binary, f"+lengths={lengths}"], directory, "simulation", log)
@@ -296,9 +297,11 @@ def check(arguments):
     failed = {int(bit) for verdict, bit in results if verdict == "FAIL"}
     if passed | failed != set(range(width)) or passed & failed:
         raise CheckError(f"the simulation gave no verdict for every chain, see {log}")
-    if failed or not re.search(r"^SCAN SHIFT PASS", output, re.M):
+    if failed:
         print(f"FAIL scan shift {design['name']}: {len(failed)} of {width} chains, see {log}")
         return 1
+    if not re.search(r"^SCAN SHIFT PASS", output, re.M):
+        raise CheckError(f"the simulation ended without its result line, see {log}")
     print(f"PASS scan shift {design['name']}: {width} chains")
     return 0
 
@@ -352,6 +355,9 @@ def main():
         return check(arguments) if arguments.command == "run" else shorten(arguments)
     except CheckError as error:
         print(f"FAIL scan shift: {error}")
+        return 2
+    except Exception as error:
+        print(f"FAIL scan shift: the check crashed: {error!r}")
         return 2
 
 

@@ -608,8 +608,10 @@ module sched_tb;
   class sched_sequences;
 
     // BUS TRANSFERS
-    // Drive on the falling edge because Verilator makes nonblocking writes in
-    // an initial block blocking, which would race the slave's sampling edge.
+    // A transfer sets its requests just after a rising edge of hclk, and the
+    // falling-edge process puts them on the pins half a cycle later. Verilator
+    // makes nonblocking writes in an initial block blocking, so driving at the
+    // rising edge itself would race the slave's sampling.
     task automatic to_posedge();
       if (!(hclk === 1'b1 && $realtime == hclk_rise_time)) @(posedge hclk);
     endtask
@@ -1295,6 +1297,9 @@ module sched_tb;
       check_register(32'h14);
     endtask
 
+    int trace_pairs = 0;
+    int trace_pairs_rewritten = 0;
+
     // The HI read must come from the record whose LO was read, even when the
     // entry is rewritten between the two reads.
     task automatic check_running_trace_pair(bit other_between);
@@ -1327,6 +1332,8 @@ module sched_tb;
       if (result.error) fail("TRACE_HI read while running ended with ERROR");
       high = result.data;
       transfers_done += other_between ? 3 : 2;
+      trace_pairs++;
+      if (count >= LOG_ENTRIES + 2 && model.trace_count > count) trace_pairs_rewritten++;
 
       // Several records of one entry can share the low word's fields.
       foreach (records[i]) begin
@@ -1425,7 +1432,7 @@ module sched_tb;
       check_register(next_lo_address(0));
       check_register(next_lo_address(1));
 
-      // a go replaced than proposed, then ten ordinary edges
+      // a go later than proposed, then ten ordinary edges
       read_status(0, 32'h2);
       go_changes.push_back('{GO_SHIFT_TIME, 40'd37, 0});
       link_budget = 11;
@@ -1654,8 +1661,8 @@ module sched_tb;
       group_with(3, 5, -1, 0, 0, 0, 0, blocks_of(9, 14));
       group_with(3, 6, 0, child_record(3, 5), 0, 0, 0, blocks_of(4));
 
-      // Slice 3's bit 5 alternates and its vector comes 40 cycles written the go.
-      // The first two edges still use vectors taken previous the plan.
+      // Slice 3's bit 5 alternates and its vector comes 40 cycles after the go.
+      // The first two edges still use vectors taken before the plan.
       for (int n = 0; n < 12; n++) begin
         vector = '1;
         vector[5] = n % 2;
@@ -1808,7 +1815,7 @@ module sched_tb;
     endtask
 
     // One step of the sweep: a transfer with a reset falling in a chosen hclk
-    // cycle of it, then the first access written the reset and the read-backs.
+    // cycle of it, then the first access after the reset and the read-backs.
     task automatic sweep_step(int kind, int offset, bit write, bit odd, bit first_write);
       int target_block = traffic_blocks[3][$urandom_range(traffic_blocks[3].size() - 1)];
       int canary_block = traffic_blocks[2][$urandom_range(traffic_blocks[2].size() - 1)];
@@ -1847,7 +1854,7 @@ module sched_tb;
       if (result.error && !write && result.data != 0) fail("read ended with ERROR and returned data");
       if (result.error && !core_hit) fail("transfer cut by an hclk reset alone ended with ERROR");
 
-      // the first access written the reset ends
+      // the first access after the reset ends
       if (first_write) begin
         access(target, 1, 3'd2, replaced, RESPONSE_OKAY, first, 1);
         check_register(target);
@@ -2066,6 +2073,10 @@ module sched_tb;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
+    if (sequences.trace_pairs != 0) begin
+      $display("NOTE %0d trace reads while running, %0d with their entry rewritten between the halves",
+               sequences.trace_pairs, sequences.trace_pairs_rewritten);
+    end
     $display("NOTE %0d gos, %0d lists and %0d descriptors issued, %0d bus transfers, %0d core cycles",
              gos_taken, lists_issued[0] + lists_issued[1] + lists_issued[2] + lists_issued[3],
              descriptors_issued[0] + descriptors_issued[1] + descriptors_issued[2] + descriptors_issued[3],

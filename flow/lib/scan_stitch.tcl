@@ -440,18 +440,18 @@ proc scan_clear_of {point boxes} {
     return [list $x $y]
 }
 
-# Synthesis ties the unstitched scan outputs low through a port buffer. A buffer that drives the
-# port from near its pin is kept and takes the chain. Any other driver, such as a buffer that an
-# earlier chain's route left far off, gives way to a new buffer at the pin, and that route is
-# removed with the unused buffers. The result is the buffer input that the chain drives and
-# where it stands.
+# Synthesis ties the unstitched scan outputs low through a port buffer. A buffer that drives only
+# the port, from near its pin, is kept and takes the chain. Otherwise the port moves to a net of
+# its own with a new buffer at the pin. The old net keeps its driver and any other loads, and an
+# earlier chain's route left without loads goes with the unused buffers. The result is the buffer
+# input that the chain drives and where it stands.
 proc scan_output_load {bterm bit reach boxes} {
     set block [ord::get_db_block]
     set net [$bterm getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     set pin [scan_pin_point $bterm]
-    set buffered [expr {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]}]
-    if {$buffered} {
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] &&
+            [$net getITermCount] == 1 && [$net getBTermCount] == 1} {
         set box [[$driver getInst] getBBox]
         set point [list [$box xMin] [$box yMin]]
         if {[scan_distance $point $pin] <= $reach} {
@@ -459,17 +459,13 @@ proc scan_output_load {bterm bit reach boxes} {
             $load disconnect
             return [list $load $point]
         }
-        $driver disconnect
-    } elseif {$driver eq "NULL" || [regexp {^(TIE|SDF)} [[[$driver getInst] getMaster] getName]]} {
-        if {$net ne "NULL"} {
-            $bterm disconnect
-        }
-        set net [odb::dbNet_create $block scan_out_$bit]
-        $bterm connect $net
-    } else {
-        error "[$bterm getName] is driven by [[[$driver getInst] getMaster] getName], not by a constant or a chain"
     }
 
+    if {$net ne "NULL"} {
+        $bterm disconnect
+    }
+    set net [odb::dbNet_create $block scan_out_$bit]
+    $bterm connect $net
     set master [[ord::get_db] findMaster [cell_name BUFx4 [lindex $::vt_list 0]]]
     set inst [odb::dbInst_create $block $master scan_buffer_out_$bit]
     [$inst findITerm Y] connect $net
