@@ -4,6 +4,7 @@ CI_OUT ?= build/ci
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 .PHONY: all ci ci-function ci-flow bench early check-floorplan signoff
 

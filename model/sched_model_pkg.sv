@@ -22,6 +22,7 @@ package sched_model_pkg;
   localparam int REMOTE_SETTLE = 5;
 
   localparam int QUIET_CYCLES = 4;
+  localparam int EMPTY_EDGE_CYCLES = 7;
 
   typedef struct packed {
     bit [39:0] stamp;
@@ -174,7 +175,6 @@ package sched_model_pkg;
     bit [31:0]   trace_capture_high;
     bit          trace_capture_known;
     int          close_offset;
-    int          empty_offset;
 
     // SLICE TABLES
     bit [4:0]  group_root[SLICES][GROUPS];
@@ -211,12 +211,12 @@ package sched_model_pkg;
         end
       end
       close_offset = -1;
-      empty_offset = -1;
       core_reset();
     endfunction
 
     // CORE RESET
-    // Tables in SRAM keep their words, everything in flops is cleared.
+    // Tables in SRAM keep their words, everything in flops is cleared. The
+    // last record may still have been open, so its entry is not known.
     function void core_reset();
       run = 0;
       mismatch = 0;
@@ -228,8 +228,6 @@ package sched_model_pkg;
         phase[r] = 0;
         next_time[r] = 0;
       end
-      edge_count = 0;
-      trace_count = 0;
       for (int s = 0; s < SLICES; s++) begin
         picks[s] = 0;
         pending_cycles[s] = 0;
@@ -241,9 +239,11 @@ package sched_model_pkg;
         vectors[s].delete();
         lists[s].delete();
       end
-      for (int e = 0; e < LOG_ENTRIES; e++) begin
-        log[e] = null;
+      if (trace_count != 0) begin
+        log[(trace_count - 1) % LOG_ENTRIES] = null;
       end
+      edge_count = 0;
+      trace_count = 0;
       trace_capture_entry = -1;
       trace_capture_known = 0;
     endfunction
@@ -345,7 +345,7 @@ package sched_model_pkg;
         return RESPONSE_ERROR;
       end
       if (write && is_read_only(target)) begin
-        return RESPONSE_EITHER;
+        return RESPONSE_OKAY;
       end
       if (is_table(target, write)) begin
         if (active == 1) begin
@@ -708,9 +708,10 @@ package sched_model_pkg;
     endfunction
 
     // CLOSE TIMING
-    // The offset from the last busy cycle to the close belongs to the design,
-    // so the first record whose close nothing held back fixes it for the run.
-    // Every later such record must then match exactly.
+    // An empty edge counts a fixed number of cycles. For other edges the
+    // offset from the settle time to the close belongs to the design, so the
+    // first record whose close nothing held back fixes it for the run. Every
+    // later such record must then match exactly.
     function bit check_cycles(sched_record record, int observed, output string reason);
       int floor = record.max_slice_picks + QUIET_CYCLES;
       int expected;
@@ -720,12 +721,7 @@ package sched_model_pkg;
         return 0;
       end
       if (record.settle < 0) begin
-        if (empty_offset < 0 && record.exact) begin
-          empty_offset = observed;
-          $display("NOTE empty edges close after %0d cycles", observed);
-          return 1;
-        end
-        expected = empty_offset;
+        expected = EMPTY_EDGE_CYCLES;
       end else begin
         if (close_offset < 0 && record.exact && observed < 255) begin
           close_offset = observed - record.settle;

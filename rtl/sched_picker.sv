@@ -68,6 +68,13 @@ module sched_picker (
         end
     end
 
+    // A pick clears pending in the cycle it sets done, and a set never reaches a done group.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert ((pending & done) == '0);
+        end
+    end
+
     // PICK REGISTER
 
     always_ff @(posedge clk) begin

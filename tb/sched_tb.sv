@@ -33,6 +33,10 @@ module sched_tb;
   localparam int RESET_HCLK = 2;
   localparam int RESET_BOTH = 3;
 
+  localparam int START_NEXT = 0;                // address phase at the second hclk edge from now
+  localparam int START_NOW = 1;                 // address phase at the next hclk edge
+  localparam int START_AT_RELEASE = 2;          // address phase at the first hclk edge after core_rst_n rises
+
   typedef struct {
     int        kind;
     bit [39:0] shift;
@@ -42,6 +46,9 @@ module sched_tb;
   typedef struct {
     bit        cut;
     bit        error;
+    bit        ignored;                         // taken at the 1st or 2nd hclk edge after hresetn rose
+    bit        core_window;                     // started while the bridge may see the core in reset
+    realtime   start;
     bit [31:0] data;
     int        cycles;
   } ahb_result_t;
@@ -114,9 +121,14 @@ module sched_tb;
   ahb_drive_t bus = '{select: 1'b0, address: 32'h0, trans: HTRANS_IDLE, write: 1'b0, size: 3'd2, burst: 3'd0, data: 32'h0};
   bit         core_reset_request = 1;
   bit         hclk_reset_request = 1;
+  bit         hold_for_release = 0;
   realtime    hclk_rise_time = 0;
+  realtime    hclk_fall_time = -1;
+  realtime    core_fall_time = 0;
+  realtime    core_release_time = 0;
+  realtime    hclk_release_time = 0;
 
-  always @(negedge hclk) begin
+  task automatic drive_bus();
     hsel <= bus.select;
     haddr <= bus.address;
     htrans <= bus.trans;
@@ -124,11 +136,25 @@ module sched_tb;
     hsize <= bus.size;
     hburst <= bus.burst;
     hwdata <= bus.data;
-    hresetn <= !hclk_reset_request;
+  endtask
+
+  // A transfer placed while core_rst_n is low goes onto the pins as it rises,
+  // so that its address phase is sampled at the first hclk edge after. One
+  // process drives the pins for both events, to keep a single driver.
+  always @(negedge hclk or posedge core_rst_n) begin
+    if ($realtime == hclk_fall_time) begin
+      if (!hold_for_release) drive_bus();
+      if (!hclk_reset_request && !hresetn) hclk_release_time = $realtime;
+      hresetn <= !hclk_reset_request;
+    end else if (hold_for_release) begin
+      drive_bus();
+      hold_for_release = 0;
+    end
   end
 
   always @(negedge core_clk) begin
     if (core_reset_request && core_rst_n) core_reset_fall();
+    if (!core_reset_request && !core_rst_n) core_release_time = $realtime;
     core_rst_n <= !core_reset_request;
   end
 
@@ -261,7 +287,8 @@ module sched_tb;
   int          transfers_done = 0;
   bit          last_error_first = 0;
   int          hready_low = 0;
-  int          hreset_edges = 0;
+  int          edges_since_release = 0;
+  bit          quiet_expected = 0;
   bit          hclk_checks = 0;
 
   // FAILURE
@@ -279,6 +306,7 @@ module sched_tb;
 
   // CORE RESET BOOKKEEPING
   task automatic core_reset_fall();
+    core_fall_time = $realtime;
     core_hold = 1;
     edges_since_fall = 0;
     edges_since_rise = 0;
@@ -373,6 +401,8 @@ module sched_tb;
       list_beats[k] = 0;
       list_delivered[k] = 0;
       for (int i = 0; i < LANES; i++) streaming[k][i] = 0;
+    end else if (carried == 0) begin
+      fail($sformatf("issue%0d beat of list %0d without issue%0d_last carries no descriptor", k, list.edge_number, k));
     end else if (list.descriptors() == 0) begin
       fail($sformatf("issue%0d list %0d has no descriptor left but the beat is not last", k, list.edge_number));
     end
@@ -579,15 +609,23 @@ module sched_tb;
   end
 
   // HCLK PROCESS
+  // The outputs sampled at an edge are those after the previous edge, so the
+  // quiet span is checked one edge late: from the 2nd edge after hresetn falls
+  // to the 3rd after it rises.
   always @(posedge hclk) begin
     hclk_cycle++;
+    if (hclk_checks && quiet_expected && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail($sformatf("hreadyout %b hresp %b after an hclk edge %s", hreadyout, hresp,
+                     hresetn && edges_since_release != 0 ? $sformatf("%0d after hresetn rose", edges_since_release) : "in hclk reset"));
+    end
     if (!hresetn) begin
-      hreset_edges++;
-      if (hclk_checks && (hreadyout !== 1'b1 || hresp !== 1'b0)) fail("hreadyout low or hresp high while hresetn was low");
+      edges_since_release = 0;
+      quiet_expected = 1;
       last_error_first = 0;
       hready_low = 0;
     end else begin
-      hreset_edges = 0;
+      edges_since_release++;
+      quiet_expected = edges_since_release <= 2;
       if (hclk_checks) begin
         if (last_error_first && !(hreadyout && hresp)) fail("ERROR response did not end in its second cycle");
         if (!last_error_first && hreadyout && hresp) fail("ERROR response without its first cycle");
@@ -626,21 +664,45 @@ module sched_tb;
       bus.data = data;
     endtask
 
-    // An early transfer sets its address phase at once, so that a caller at
-    // the end of a reset gets it onto the bus in the first cycle after.
+    // Core reset as the bridge may see it, from the fall of core_rst_n to two
+    // core_clk and three hclk cycles after its rise.
+    function automatic bit in_core_window(realtime when);
+      if (when < core_fall_time) return 0;
+      if (!core_rst_n || core_release_time < core_fall_time) return 1;
+      return when <= core_release_time + 2 * core_period_ns + 3 * hclk_period_ns;
+    endfunction
+
+    // The bridge leaves its reset at the 2nd hclk edge after hresetn rises.
+    // hresetn rises at a falling edge of hclk, so the 3rd rising edge comes
+    // two and a half periods later.
+    function automatic int hclk_edges_since_release(realtime when);
+      return int'((when - hclk_release_time) / hclk_period_ns + 0.5);
+    endfunction
+
+    function automatic bit before_hclk_release(realtime when);
+      return hclk_release_time > 0 && when > hclk_release_time && hclk_edges_since_release(when) <= 2;
+    endfunction
+
     task automatic ahb_transfer(input bit [31:0] address, input bit write, input bit [2:0] size,
-                                input bit [31:0] data, output ahb_result_t result, input bit early = 0);
+                                input bit [31:0] data, output ahb_result_t result, input int start = START_NEXT);
       result.cut = 0;
       result.error = 0;
+      result.ignored = 0;
+      result.core_window = 0;
+      result.start = 0;
       result.data = 0;
       result.cycles = 0;
-      if (!early) begin
+      if (start == START_NEXT) begin
         to_posedge();
         if (!hresetn) begin
           result.cut = 1;
           @(posedge hclk);
           return;
         end
+      end
+      if (start == START_AT_RELEASE) begin
+        if (core_rst_n) fail("transfer to follow the core reset placed after core_rst_n rose");
+        hold_for_release = 1;
       end
       bus.select = 1;
       bus.address = address;
@@ -649,6 +711,7 @@ module sched_tb;
       bus.size = size;
       bus.burst = 3'd0;
       if (write && address == 0) ctrl_write_busy = 1;
+      if (start == START_AT_RELEASE) @(posedge core_rst_n);
       forever begin
         @(posedge hclk);
         if (!hresetn) begin
@@ -657,6 +720,9 @@ module sched_tb;
         end
         if (hready) break;
       end
+      result.start = $realtime;
+      result.core_window = in_core_window(result.start);
+      result.ignored = before_hclk_release(result.start);
       drive_idle(write ? data : 32'h0);
       if (result.cut) return;
       forever begin
@@ -672,6 +738,10 @@ module sched_tb;
           break;
         end
       end
+      if (result.ignored && (result.error || result.cycles != 1)) begin
+        fail($sformatf("transfer taken at hclk edge %0d after hresetn rose was not answered OKAY at once",
+                       hclk_edges_since_release(result.start)));
+      end
     endtask
 
     // The activity that the bench can vouch for while a transfer crosses.
@@ -686,43 +756,60 @@ module sched_tb;
       return 0;
     endfunction
 
+    // A transfer that ends with ERROR in the core reset window was not
+    // performed, and one taken before the bridge left its hclk reset had no
+    // effect, so neither reaches the model.
     task automatic access(input bit [31:0] address, input bit write, input bit [2:0] size, input bit [31:0] data,
-                          input response_e expected, output ahb_result_t result, input bit early = 0);
-      ahb_transfer(address, write, size, data, result, early);
+                          input response_e expected, output ahb_result_t result, input int start = START_NEXT);
+      ahb_transfer(address, write, size, data, result, start);
       if (result.cut) begin
         ctrl_write_busy = 0;
         return;
       end
       transfers_done++;
-      if (expected == RESPONSE_OKAY && result.error) begin
+      if (expected == RESPONSE_OKAY && result.error && !result.core_window) begin
         fail($sformatf("%s %s size %0d ended with ERROR", write ? "write" : "read", hex(address), size));
       end
-      if (expected == RESPONSE_ERROR && !result.error) begin
+      if (expected == RESPONSE_ERROR && !result.error && !result.ignored) begin
         fail($sformatf("%s %s size %0d ended with OKAY, expected ERROR", write ? "write" : "read", hex(address), size));
       end
       if (result.error && !write && result.data != 0) begin
         fail($sformatf("read %s ended with ERROR and returned %s", hex(address), hex(result.data)));
       end
-      if (!result.error && write && size == 3'd2 && address[1:0] == 0) model.write(address, data);
+      if (!result.error && !result.ignored && write && size == 3'd2 && address[1:0] == 0) model.write(address, data);
       ctrl_write_busy = 0;
     endtask
 
+    // The register tasks repeat a transfer that a reset left undone.
+    function automatic bit undone(ahb_result_t result, response_e expected);
+      return result.ignored || (result.error && result.core_window && expected != RESPONSE_ERROR);
+    endfunction
+
     task automatic write_register(bit [31:0] address, bit [31:0] data);
       ahb_result_t result;
-      access(address, 1, 3'd2, data, model.expected_response(address, 3'd2, 1, bench_activity()), result);
+      response_e expected;
+      do begin
+        expected = model.expected_response(address, 3'd2, 1, bench_activity());
+        access(address, 1, 3'd2, data, expected, result);
+      end while (undone(result, expected));
     endtask
 
     task automatic write_expect(bit [31:0] address, bit [31:0] data, response_e expected);
       ahb_result_t result;
-      access(address, 1, 3'd2, data, expected, result);
+      do access(address, 1, 3'd2, data, expected, result);
+      while (undone(result, expected));
     endtask
 
     // A read judged against the model, which also moves the capture registers.
     task automatic read_register(input bit [31:0] address, output bit [31:0] data);
       ahb_result_t result;
+      response_e response;
       bit [31:0] expected;
       bit [31:0] known;
-      access(address, 0, 3'd2, 0, model.expected_response(address, 3'd2, 0, bench_activity()), result);
+      do begin
+        response = model.expected_response(address, 3'd2, 0, bench_activity());
+        access(address, 0, 3'd2, 0, response, result);
+      end while (undone(result, response));
       data = result.data;
       if (result.error) return;
       expected = model.read(address, known);
@@ -738,7 +825,8 @@ module sched_tb;
 
     task automatic read_expect(input bit [31:0] address, input response_e expected, output bit [31:0] data);
       ahb_result_t result;
-      access(address, 0, 3'd2, 0, expected, result);
+      do access(address, 0, 3'd2, 0, expected, result);
+      while (undone(result, expected));
       data = result.data;
     endtask
 
@@ -903,14 +991,16 @@ module sched_tb;
     // RESETS
 
     // Each pulse holds its pin low for exactly the minimum number of rising
-    // edges and returns where the reset ends: at the rise of core_rst_n, or
-    // at the last hclk edge before hresetn rises with the next falling edge.
-    task automatic core_reset_pulse();
+    // edges. A core pulse returns at the rise of core_rst_n, or just before it
+    // when asked, so that the caller can place a transfer for the first hclk
+    // edge after. An hclk pulse returns at the last hclk edge before hresetn
+    // rises with the next falling edge.
+    task automatic core_reset_pulse(bit before_release = 0);
       core_reset_request = 1;
       @(negedge core_rst_n);
       repeat (CORE_RESET_CYCLES) @(posedge core_clk);
       core_reset_request = 0;
-      @(posedge core_rst_n);
+      if (!before_release) @(posedge core_rst_n);
     endtask
 
     task automatic hclk_reset_pulse();
@@ -937,9 +1027,9 @@ module sched_tb;
       hclk_reset_request = 0;
     endtask
 
-    task automatic reset_pulse(int kind);
+    task automatic reset_pulse(int kind, bit before_release = 0);
       case (kind)
-        RESET_CORE: core_reset_pulse();
+        RESET_CORE: core_reset_pulse(before_release);
         RESET_HCLK: hclk_reset_pulse();
         default:    both_reset_pulse();
       endcase
@@ -954,6 +1044,10 @@ module sched_tb;
       end
     endtask
 
+    task automatic wait_core_window();
+      while (in_core_window($realtime)) @(posedge hclk);
+    endtask
+
     task automatic power_up();
       core_hold = 1;
       repeat (4) @(posedge hclk);
@@ -962,6 +1056,7 @@ module sched_tb;
       core_reset_request = 0;
       hclk_reset_request = 0;
       wait_core_ready();
+      wait_core_window();
     endtask
 
     // RANDOM TRAFFIC
@@ -1756,6 +1851,15 @@ module sched_tb;
     bit [31:0] reset_saved_groups [SLICES][GROUPS];
     int        reset_saved_periods [ROOTS][2];
     bit        bus_stop = 0;
+    int        transfer_cycles = 0;
+
+    // outcomes seen in the sweep
+    int        cut_writes = 0;
+    int        cut_writes_read = 0;
+    int        cut_writes_other = 0;
+    int        window_errors = 0;
+    int        window_performed = 0;
+    int        late_releases = 0;
 
     // Reads and harmless writes on the bus while traffic runs into a reset.
     task automatic bus_traffic();
@@ -1772,7 +1876,7 @@ module sched_tb;
           default: address = 32'h8;
         endcase
         ahb_transfer(address, pick == 3, 3'd2, 0, result);
-        if (!result.cut) begin
+        if (!result.cut && !result.ignored) begin
           transfers_done++;
           if (result.error && result.data != 0) fail("transfer ended with ERROR and returned data");
           if (!result.error && pick == 1 && result.data != {4'd0, model.map[s][block]}) begin
@@ -1780,6 +1884,16 @@ module sched_tb;
           end
         end
       end
+    endtask
+
+    // The log keeps its entries through a core reset.
+    task automatic check_kept_trace(int count);
+      int entries[$];
+      for (int e = 0; e < LOG_ENTRIES; e++) begin
+        if (model.log[e] != null) entries.push_back(e);
+      end
+      entries.shuffle();
+      for (int i = 0; i < count && i < entries.size(); i++) check_trace_entry(entries[i]);
     endtask
 
     task automatic traffic_reset(int kind, int round);
@@ -1804,6 +1918,7 @@ module sched_tb;
         restore_traffic(reset_saved_groups, reset_saved_periods);
         check_counters();
         read_status(0, 32'hFFFF_FFFF);
+        check_kept_trace(4);
         start_scheduler();
       end else begin
         read_status(32'h1, 32'h1);
@@ -1814,8 +1929,44 @@ module sched_tb;
       check_counters();
     endtask
 
+    // Writes at the 1st and 2nd hclk edges after hresetn rises, which must
+    // have no effect: CTRL.run at the 1st, a new canary word at the 2nd.
+    task automatic ignored_transfers(bit [1:0] which, bit [31:0] canary);
+      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+        bus.select = which[edge_number - 1];
+        bus.trans = which[edge_number - 1] ? HTRANS_NONSEQ : HTRANS_IDLE;
+        bus.address = edge_number == 1 ? 32'h0 : canary;
+        bus.write = 1;
+        bus.size = 3'd2;
+        bus.burst = 3'd0;
+        @(posedge hclk);
+        bus.data = edge_number == 1 ? 32'h1 : 32'h0ACE_0000 ^ $urandom;
+      end
+    endtask
+
+    // The value of a word whose write a reset cut off. An hclk reset performs
+    // the write whole or not at all, a core reset may leave any value.
+    task automatic settle_cut_write(int block, bit [31:0] value, bit [31:0] previous, bit [31:0] written,
+                                    bit core_hit, inout bit unsettled);
+      bit [31:0] target = map_address(3, block);
+      if (!unsettled) begin
+        if (value != {4'd0, model.map[3][block]}) begin
+          fail($sformatf("read after a reset returned %s, expected %s", hex(value), hex({4'd0, model.map[3][block]})));
+        end
+        return;
+      end
+      cut_writes_read++;
+      if (value != previous && value != written) begin
+        if (!core_hit) fail($sformatf("write cut by a reset left %s, neither %s nor %s", hex(value), hex(previous), hex(written)));
+        cut_writes_other++;
+      end
+      model.write(target, value);
+      unsettled = 0;
+    endtask
+
     // One step of the sweep: a transfer with a reset falling in a chosen hclk
-    // cycle of it, then the first access after the reset and the read-backs.
+    // cycle of it, then the transfer in the first cycle after the reset, a
+    // read once the core reset window is over, and the read-backs.
     task automatic sweep_step(int kind, int offset, bit write, bit odd, bit first_write);
       int target_block = traffic_blocks[3][$urandom_range(traffic_blocks[3].size() - 1)];
       int canary_block = traffic_blocks[2][$urandom_range(traffic_blocks[2].size() - 1)];
@@ -1825,10 +1976,12 @@ module sched_tb;
       bit [31:0] written = {4'd0, descriptor_for(3, target_block)};
       bit [31:0] replaced = {4'd0, descriptor_for(3, target_block)};
       bit [31:0] time_word = 32'h5A00_0000 | (offset << 8) | transfers_done[7:0];
-      bit [31:0] value;
       ahb_result_t result;
       ahb_result_t first;
+      ahb_result_t later;
       bit core_hit = kind != RESET_HCLK;
+      bit unsettled;
+      int start = START_NOW;
 
       // earlier transfers, ending with a write that a replay would show
       if ((transfers_done % 2 == 1) == odd) write_expect(canary, {4'd0, descriptor_for(2, canary_block)}, RESPONSE_OKAY);
@@ -1841,7 +1994,7 @@ module sched_tb;
         begin
           repeat (offset) @(posedge hclk);
           #(hclk_period_ns * 0.3);
-          reset_pulse(kind);
+          reset_pulse(kind, 1);
         end
       join
       if (!result.cut) transfers_done++;
@@ -1853,27 +2006,36 @@ module sched_tb;
       end
       if (result.error && !write && result.data != 0) fail("read ended with ERROR and returned data");
       if (result.error && !core_hit) fail("transfer cut by an hclk reset alone ended with ERROR");
+      unsettled = write && (result.cut || result.error);
+      if (unsettled) cut_writes++;
 
-      // the first access after the reset ends
+      // the first cycle after the reset
+      if (kind == RESET_CORE && !core_rst_n) start = START_AT_RELEASE;
+      else if (kind == RESET_CORE) late_releases++;
+      else ignored_transfers(2'(offset + 2 * odd), canary);
       if (first_write) begin
-        access(target, 1, 3'd2, replaced, RESPONSE_OKAY, first, 1);
-        check_register(target);
+        access(target, 1, 3'd2, replaced, RESPONSE_OKAY, first, start);
+        if (!first.error) unsettled = 0;
       end else begin
-        access(target, 0, 3'd2, 0, RESPONSE_OKAY, first, 1);
-        value = first.data;
-        if (write && (result.cut || result.error)) begin
-          if (value != previous && value != written) begin
-            fail($sformatf("write cut by a reset left %s, neither %s nor %s", hex(value), hex(previous), hex(written)));
-          end
-          model.write(target, value);
-        end else if (value != {4'd0, model.map[3][target_block]}) begin
-          fail($sformatf("read after a reset returned %s, expected %s", hex(value), hex({4'd0, model.map[3][target_block]})));
-        end
+        access(target, 0, 3'd2, 0, RESPONSE_OKAY, first, start);
+        if (!first.error) settle_cut_write(target_block, first.data, previous, written, core_hit, unsettled);
       end
-
-      if (first.cycles > ARM_CYCLES + transfer_cycles) begin
+      if (kind == RESET_CORE && start == START_AT_RELEASE && first.start - core_release_time > hclk_period_ns) begin
+        fail("first transfer after the core reset not placed at the first hclk edge");
+      end
+      if (kind != RESET_CORE && hclk_edges_since_release(first.start) != 3) begin
+        fail($sformatf("first transfer after the hclk reset placed at edge %0d", hclk_edges_since_release(first.start)));
+      end
+      if (first.core_window && first.error) window_errors++;
+      if (first.core_window && !first.error) window_performed++;
+      if (!first.error && first.cycles > ARM_CYCLES + transfer_cycles) begin
         fail($sformatf("first transfer after a reset waited %0d hclk cycles", first.cycles));
       end
+
+      // after the window every transfer is performed
+      wait_core_window();
+      access(target, 0, 3'd2, 0, RESPONSE_OKAY, later);
+      settle_cut_write(target_block, later.data, previous, written, core_hit, unsettled);
 
       // nothing replayed or performed late
       check_register(32'h10);
@@ -1937,8 +2099,6 @@ module sched_tb;
       check_register(target);
     endtask
 
-    int transfer_cycles = 0;
-
     task automatic test_resets(int kind);
       int length;
       int steps = 0;
@@ -1959,7 +2119,12 @@ module sched_tb;
       end
       if (kind != RESET_HCLK) transfer_during_core_reset();
       if (kind != RESET_CORE) transfer_during_hclk_reset();
-      $display("NOTE %0d reset steps across a transfer", steps);
+      $display("NOTE %0d reset steps across a transfer, %0d writes cut, %0d read back, %0d with neither old nor new value",
+               steps, cut_writes, cut_writes_read, cut_writes_other);
+      if (kind == RESET_CORE) begin
+        $display("NOTE first transfers in the core reset window: %0d ERROR, %0d performed, %0d placed late",
+                 window_errors, window_performed, late_releases);
+      end
     endtask
 
     // TEST: TRAFFIC
@@ -2049,6 +2214,7 @@ module sched_tb;
           #(hclk_period_ns / 2.0);
           hclk = ~hclk;
           if (hclk) hclk_rise_time = $realtime;
+          else hclk_fall_time = $realtime;
         end
       end
       begin

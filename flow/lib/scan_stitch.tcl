@@ -101,7 +101,7 @@ proc stitch_scan_chains {chains report {max_length 500}} {
             # STITCH
             set previous [$scan_in getNet]
             if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
+                set previous [odb::dbNet_create $block [scan_free_name net "scan_in\[$bit\]"]]
                 $scan_in connect $previous
             }
             set names {}
@@ -118,7 +118,7 @@ proc stitch_scan_chains {chains report {max_length 500}} {
                 set qn [$inst findITerm QN]
                 set previous [$qn getNet]
                 if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create $block "scan_chain_${bit}_$index"]
+                    set previous [odb::dbNet_create $block [scan_free_name net scan_chain_${bit}_$index]]
                     $qn connect $previous
                 }
                 lappend names [string map {\\[ [ \\] ]} [$inst getName]]
@@ -335,6 +335,18 @@ proc scan_depth {edge die x y} {
     }
 }
 
+# The name, or the name with a number, that no net or instance has yet. A second stitch finds
+# the first one's buffers still in place.
+proc scan_free_name {kind name} {
+    set block [ord::get_db_block]
+    set find [expr {$kind eq "net" ? "findNet" : "findInst"}]
+    set free $name
+    for {set number 1} {[$block $find $free] ne "NULL"} {incr number} {
+        set free ${name}_$number
+    }
+    return $free
+}
+
 proc scan_distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -388,8 +400,8 @@ proc scan_link {net from to at_flop step boxes name} {
     set master [[ord::get_db] findMaster [cell_name BUFx4 [lindex $::vt_list 0]]]
     set index 0
     foreach point $best {
-        set inst [odb::dbInst_create $block $master scan_buffer_${name}_$index]
-        set output [odb::dbNet_create $block scan_link_${name}_$index]
+        set inst [odb::dbInst_create $block $master [scan_free_name inst scan_buffer_${name}_$index]]
+        set output [odb::dbNet_create $block [scan_free_name net scan_link_${name}_$index]]
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $output
         $inst setLocation {*}[scan_clear_of $point $boxes]
@@ -461,13 +473,17 @@ proc scan_output_load {bterm bit reach boxes} {
         }
     }
 
+    # The port's name goes with the port, or the netlist would give it two drivers.
     if {$net ne "NULL"} {
         $bterm disconnect
+        if {[$net getName] eq [$bterm getName]} {
+            $net rename [scan_free_name net scan_fanout_$bit]
+        }
     }
-    set net [odb::dbNet_create $block scan_out_$bit]
+    set net [odb::dbNet_create $block [scan_free_name net [$bterm getName]]]
     $bterm connect $net
     set master [[ord::get_db] findMaster [cell_name BUFx4 [lindex $::vt_list 0]]]
-    set inst [odb::dbInst_create $block $master scan_buffer_out_$bit]
+    set inst [odb::dbInst_create $block $master [scan_free_name inst scan_buffer_out_$bit]]
     [$inst findITerm Y] connect $net
     set point [scan_clear_of $pin $boxes]
     $inst setLocation {*}$point

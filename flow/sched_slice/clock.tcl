@@ -1,2 +1,13 @@
 # CLOCK TREE
-# The slice is placed with an ideal core_clk. The tree stage will build it from the south pin.
+# Placement runs with an ideal core_clk. The tree stage reads these settings.
+set clock_ports {core_clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_layers M4-M5
+set clock_sink_cluster_size 20
+set clock_sink_cluster_diameter 30
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which clocks them early
+# and costs hold buffers. Their clock pins are taken off before the tree and hung on the
+# register tree after it.
+set clock_late_macros {fakeram7_64x256 fakeram7_128x64 fakeram7_64x28}

@@ -1,8 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK
-# The period comes from the flow: 1250 ps for trial placement, 1300 ps at sign-off.
-set core_period 1300
+# The period comes from the flow: 1250 ps for trial placement and the 800 MHz revision, 1300 ps
+# for the frozen revision. Read alone, the file gives the design's target of 1250 ps.
+set core_period 1250
 if {[info exists ::env(CORE_PERIOD_PS)]} {
     set core_period $::env(CORE_PERIOD_PS)
 }

@@ -1,0 +1,16 @@
+# CLOCK TREES
+# Placement runs with ideal clocks. The tree stage reads these settings.
+set clock_ports {core_clk hclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_layers M4-M7
+set clock_sink_cluster_size 20
+set clock_sink_cluster_diameter 30
+
+# core_clk enters south in the middle of the die. Its trunk runs along the south channel as an
+# H-tree to the four slice clock pins, which stand symmetric about the centre because slices 2
+# and 3 are mirrored. The top's own registers are delayed to the slices' insertion delay, taken
+# from their timing views, so that skew across the hierarchy stays within 100 ps.
+set clock_trunk_channel south
+set clock_block_pins {u_slice0/core_clk u_slice1/core_clk u_slice2/core_clk u_slice3/core_clk}
+set clock_late_macros {fakeram_32x46 fakeram_256x64}
