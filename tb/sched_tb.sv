@@ -1729,7 +1729,9 @@ module sched_tb;
       run_scenario(11, 2, "128 groups in one slice", first);
       check_scenario(first, cycles);
       if (picks_of(first) != 128) fail($sformatf("edge of 128 groups picked %0d", picks_of(first)));
-      if (cycles < 128 + 4 || cycles > 128 + 24) fail($sformatf("edge of 128 picks took %0d cycles", cycles));
+      if (cycles != chain_cycles[0] + 127) begin
+        fail($sformatf("edge of 128 picks took %0d cycles, one pick took %0d", cycles, chain_cycles[0]));
+      end
       $display("NOTE an edge of 128 picks in one slice closed after %0d cycles", cycles);
       check_counters();
 
@@ -2032,6 +2034,14 @@ module sched_tb;
         fail($sformatf("first transfer after a reset waited %0d hclk cycles", first.cycles));
       end
 
+      // reads through the rest of the window
+      while (in_core_window($realtime)) begin
+        access(target, 0, 3'd2, 0, RESPONSE_OKAY, later, START_NOW);
+        if (later.core_window && later.error) window_errors++;
+        if (later.core_window && !later.error) window_performed++;
+        if (!later.error) settle_cut_write(target_block, later.data, previous, written, core_hit, unsettled);
+      end
+
       // after the window every transfer is performed
       wait_core_window();
       access(target, 0, 3'd2, 0, RESPONSE_OKAY, later);
@@ -2122,7 +2132,7 @@ module sched_tb;
       $display("NOTE %0d reset steps across a transfer, %0d writes cut, %0d read back, %0d with neither old nor new value",
                steps, cut_writes, cut_writes_read, cut_writes_other);
       if (kind == RESET_CORE) begin
-        $display("NOTE first transfers in the core reset window: %0d ERROR, %0d performed, %0d placed late",
+        $display("NOTE transfers in the core reset window: %0d ERROR, %0d performed, %0d first ones placed late",
                  window_errors, window_performed, late_releases);
       end
     endtask
