@@ -6,7 +6,7 @@ RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 YOSYS          ?= yosys
 OPENROAD       ?= openroad -no_init -no_splash -threads 4 -exit
 
-FLOW_LIB := $(addprefix flow/lib/,platform.tcl database.tcl report.tcl check.tcl layout.tcl scan.tcl modes.tcl)
+FLOW_LIB := $(addprefix flow/lib/,platform.tcl database.tcl report.tcl check.tcl layout.tcl scan.tcl scan_stitch.tcl modes.tcl)
 LIB_CACHE := $(FLOW_BUILD)/platform/lib
 
 export FLOW_HOME FLOW_BUILD CORE_PERIOD_PS RTL_FILES LIB_CACHE

@@ -1,5 +1,5 @@
 source flow/lib/database.tcl
-source flow/lib/scan.tcl
+source flow/lib/scan_stitch.tcl
 
 # SETUP
 open_stage 2_floorplan
@@ -21,7 +21,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # SCAN CHAINS
-stitch_scan_chains $scan_chains
+# Stitched by location now that the flops are placed, so that repair sees the chains' loads.
+stitch_scan_chains $scan_chains $build_dir/reports/scan_chains.txt
 global_connect
 estimate_parasitics -placement
 

@@ -57,9 +57,10 @@ set_input_delay {*}$core -max [expr {0.60 * $core_period}] $top_in
 set_input_delay {*}$core -min 0 $top_in
 
 # EAST EDGE, SLICE NUMBER
-# slice_id is tied to a constant at the top and never switches, so it gets no external delay.
+# slice_id is tied to a constant at the top and never switches, so it gets a nominal 1% of the period.
 # It is not registered, and its compare with the child records lies on the SRAM read path.
-set_input_delay {*}$core 0 [get_ports {slice_id[*]}]
+set_input_delay {*}$core -max [expr {0.01 * $core_period}] [get_ports {slice_id[*]}]
+set_input_delay {*}$core -min 0 [get_ports {slice_id[*]}]
 
 # EAST EDGE, SCAN
 # The chains pass through the top to its south pins, over the same distance as the ports above.
