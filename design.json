@@ -28,7 +28,8 @@
       "+test=reset_both +seed=8",
       "+test=workload +seed=9",
       "+test=stalls +seed=10",
-      "+test=reset_core +seed=11"
+      "+test=reset_core +seed=11",
+      "+test=groups +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,11 +74,11 @@ $(eval $(call level_rules,sched_slice,slice,))
 SLICE_ABSTRACT := $(sched_slice_DIR)/abstract
 SLICE_VIEWS := $(SLICE_ABSTRACT)/sched_slice.lef $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/sched_slice_$(corner).lib)
 
-$(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/3_place.odb flow/lib/abstract.tcl flow/sched_slice/func.sdc
+$(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/3_place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
 	@mkdir -p $(SLICE_ABSTRACT)
 	$(sched_slice_ENV) VIEW=lef $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_lef.log flow/lib/abstract.tcl
 
-$(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/3_place.odb flow/lib/abstract.tcl flow/sched_slice/func.sdc
+$(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/3_place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
 	@mkdir -p $(SLICE_ABSTRACT)
 	$(sched_slice_ENV) VIEW=$* $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
 

@@ -111,6 +111,7 @@ package sched_model_pkg;
   // ONE SLICE LIST
   class sched_list;
     int        edge_number;
+    bit        unknown;         // a picked group's mask was never written
     bit [27:0] lane[LANES][$];
 
     function int descriptors();
@@ -192,6 +193,7 @@ package sched_model_pkg;
     sched_list       lists[SLICES][$];
 
     string     fault;
+    bit        masks_optional;  // a group picked with an unknown mask leaves its list unknown
 
     function new();
       for (int r = 0; r < ROOTS; r++) begin
@@ -557,14 +559,16 @@ package sched_model_pkg;
       next_time[r] = go.stamp + (go.rising ? period_high[r] : period_low[r]);
     endfunction
 
-    function void group_mask(int slice, int group, output bit [BLOCKS-1:0] blocks);
+    function bit group_mask(int slice, int group, output bit [BLOCKS-1:0] blocks);
       blocks = 0;
       for (int w = 0; w < MASK_WORDS; w++) begin
         if (!mask_known[slice][group][w]) begin
+          if (masks_optional) return 0;
           fault = $sformatf("slice %0d group %0d is picked with mask word %0d never written", slice, group, w);
         end
         blocks[32 * w +: 32] = mask_word[slice][group][w];
       end
+      return 1;
     endfunction
 
     // EDGE
@@ -575,6 +579,7 @@ package sched_model_pkg;
       bit [GROUPS-1:0] pending[SLICES];
       bit [GROUPS-1:0] done[SLICES];
       bit [GROUPS-1:0] arriving[8][SLICES];
+      bit unknown[SLICES] = '{default: 0};
       bit exact = 1;
       int total = 0;
       int largest = 0;
@@ -650,7 +655,7 @@ package sched_model_pkg;
           result.picked[s][g] = 1;
           result.picks[s]++;
           result.last_pick[s] = cycle;
-          group_mask(s, g, blocks);
+          if (!group_mask(s, g, blocks)) unknown[s] = 1;
           result.blocks[s] |= blocks;
           reach = cycle + LOCAL_SETTLE;
           for (int j = 0; j < 4; j++) begin
@@ -677,8 +682,9 @@ package sched_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         sched_list list = new();
         list.edge_number = edge_count;
+        list.unknown = unknown[s];
         for (int b = 0; b < BLOCKS; b++) begin
-          if (result.blocks[s][b]) begin
+          if (result.blocks[s][b] && !list.unknown) begin
             if (!map_known[s][b]) begin
               fault = $sformatf("slice %0d block %0d is listed with its map entry never written", s, b);
             end

@@ -57,9 +57,24 @@ module sched_group_table (
     end
 
     // READ BACK
+    // A 16-to-1 choice within each bank of 16 groups is registered, and the 8-to-1 choice follows
+    // in the next cycle, so the read path does not span the whole table in one cycle.
+    logic [7:0][6:0] bank_entry;
 
-    assign read_root = root_table[index];
-    assign read_rise = rise_table[index];
-    assign read_fall = fall_table[index];
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bank_entry <= '0;
+        end else begin
+            for (int bank = 0; bank < 8; bank++) begin
+                bank_entry[bank] <= {fall_table[16*bank + 32'(index[3:0])],
+                                     rise_table[16*bank + 32'(index[3:0])],
+                                     root_table[16*bank + 32'(index[3:0])]};
+            end
+        end
+    end
+
+    assign read_root = bank_entry[index[6:4]][4:0];
+    assign read_rise = bank_entry[index[6:4]][5];
+    assign read_fall = bank_entry[index[6:4]][6];
 
 endmodule

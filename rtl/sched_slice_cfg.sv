@@ -86,7 +86,7 @@ module sched_slice_cfg (
     assign is_mask = request_addr[11:10] == 2'b01;
     assign is_map = request_addr[11];
     assign dispatch = (state == IDLE) & request_valid;
-    assign needs_read = is_child | is_mask | (is_map & ~request_write);
+    assign needs_read = is_child | is_mask | ((is_map | is_group) & ~request_write);
     assign staged_access = (dispatch & (is_child | is_mask)) | (state == WRITE_BACK);
 
     // 32-bit field within the staged word
@@ -123,7 +123,9 @@ module sched_slice_cfg (
     assign source = is_mask ? mask_word : {192'd0, child_rdata};
 
     always_comb begin
-        if (is_map) begin
+        if (is_group) begin
+            read_word = {22'd0, group_read_fall, group_read_rise, 3'd0, group_read_root};
+        end else if (is_map) begin
             read_word = {4'd0, map_rdata[28*request_addr[1:0] +: 28]};
         end else begin
             read_word = source[32*field +: 32];
@@ -159,9 +161,6 @@ module sched_slice_cfg (
         case (state)
             IDLE: begin
                 done_next = dispatch & ~needs_read;
-                if (dispatch & is_group & ~request_write) begin
-                    rdata_next = {22'd0, group_read_fall, group_read_rise, 3'd0, group_read_root};
-                end
             end
             READ_DATA: begin
                 done_next = ~request_write;

@@ -368,7 +368,9 @@ module sched_tb;
     end
     list = model.lists[k][0];
     for (int i = 0; i < LANES; i++) begin
-      if (issue_lane_valid[k][i]) begin
+      if (issue_lane_valid[k][i] && list.unknown) begin
+        carried++;
+      end else if (issue_lane_valid[k][i]) begin
         bit [27:0] expected;
         if (list.lane[i].size() == 0) begin
           fail($sformatf("issue%0d lane %0d carries more descriptors than list %0d holds", k, i, list.edge_number));
@@ -403,7 +405,7 @@ module sched_tb;
       for (int i = 0; i < LANES; i++) streaming[k][i] = 0;
     end else if (carried == 0) begin
       fail($sformatf("issue%0d beat of list %0d without issue%0d_last carries no descriptor", k, list.edge_number, k));
-    end else if (list.descriptors() == 0) begin
+    end else if (list.descriptors() == 0 && !list.unknown) begin
       fail($sformatf("issue%0d list %0d has no descriptor left but the beat is not last", k, list.edge_number));
     end
     last_activity = core_cycle;
@@ -673,8 +675,8 @@ module sched_tb;
     endfunction
 
     // The bridge leaves its reset at the 2nd hclk edge after hresetn rises.
-    // hresetn rises at a falling edge of hclk, so the 3rd rising edge comes
-    // two and a half periods later.
+    // hresetn rises at a falling edge of hclk, so rising edge n after it
+    // comes n - 1/2 periods later.
     function automatic int hclk_edges_since_release(realtime when);
       return int'((when - hclk_release_time) / hclk_period_ns + 0.5);
     endfunction
@@ -1189,9 +1191,7 @@ module sched_tb;
         check_register(root_address(r));
       end
       for (int s = 0; s < SLICES; s++) begin
-        check_register(group_address(s, 0));
-        check_register(group_address(s, 127));
-        for (int i = 0; i < 6; i++) check_register(group_address(s, $urandom_range(126, 1)));
+        for (int g = 0; g < GROUPS; g++) check_register(group_address(s, g));
       end
     endtask
 
@@ -1388,6 +1388,17 @@ module sched_tb;
       stop_scheduler("running accesses");
       read_status({30'd0, model.mismatch, 1'b0}, 32'hFFFF_FFFF);
       foreach (tables[i]) check_register(tables[i]);
+
+      // TRACE_HI keeps the captured half while its entry is rewritten
+      for (int i = 0; i < 2; i++) begin
+        int count = model.trace_count;
+        int entry = count % LOG_ENTRIES;
+        check_register(trace_address(entry, 0));
+        run_edges(1, "a trace entry rewritten between its halves");
+        if (model.trace_count == count) fail("trace entry not rewritten between its halves");
+        check_register(trace_address(entry, 1));
+        check_register(trace_address(entry, 1));
+      end
       check_register(32'h10);
       check_register(32'h14);
     endtask
@@ -1845,7 +1856,17 @@ module sched_tb;
 
       // the next list carries the new descriptors
       run_edges(1, "an edge after the map write");
-      check_recent_trace(6);
+
+      // lists of every block in all four slices
+      configure_root(1, 1, 0, model.current_time + 10, 40, 40);
+      for (int k = 0; k < SLICES; k++) group_with(k, 2, 1, 0, 0, 0, 0, full);
+      for (int r = 0; r < ROOTS; r++) enable_root(r, r == 1);
+      for (int k = 0; k < SLICES; k++) begin
+        ready_mode[k] = READY_RANDOM;
+        ready_percent[k] = 60 + 10 * k;
+      end
+      run_edges(3, "full lists");
+      check_recent_trace(8);
       check_counters();
     endtask
 
@@ -2137,6 +2158,60 @@ module sched_tb;
       end
     endtask
 
+    // TEST: EVERY GROUP AND ROOT
+    // Every group of every slice gets a root, a polarity and random children,
+    // and every root is enabled. The masks are left unwritten to keep the
+    // configuration short, so the lists of these edges are not compared.
+    task automatic test_groups();
+      bit [39:0] now = model.current_time;
+      int busy_roots[$];
+      int first;
+      int edges = 120;
+
+      quiet_traffic_settings();
+      model.masks_optional = 1;
+      while (busy_roots.size() < 4) begin
+        int r = $urandom_range(ROOTS - 1);
+        if (!(r inside {busy_roots})) busy_roots.push_back(r);
+      end
+      for (int r = 0; r < ROOTS; r++) begin
+        if (r inside {busy_roots}) configure_root(r, 1, $urandom_range(1), now + $urandom_range(8, 1), $urandom_range(8, 4), $urandom_range(8, 4));
+        else configure_root(r, 1, $urandom_range(1), now + $urandom_range(40, 1), $urandom_range(20, 12), $urandom_range(20, 12));
+      end
+
+      for (int k = 0; k < SLICES; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          bit [15:0] children [4];
+          int polarity = $urandom_range(3);
+          bit rise = polarity == 0 || polarity == 1;
+          bit fall = polarity == 0 || polarity == 2;
+          int root = busy_roots[$urandom_range(busy_roots.size() - 1)];
+          for (int j = 0; j < 4; j++) begin
+            children[j] = 16'($urandom) & 16'h7FFF;
+            if ($urandom_range(1)) children[j] = (children[j] & 16'h7E00) | child_record($urandom_range(SLICES - 1), $urandom_range(GROUPS - 1));
+          end
+          write_table(group_address(k, g), {22'd0, fall, rise, 3'd0, 5'(root)});
+          write_table(child_address(k, g, 0), {children[1], children[0]});
+          write_table(child_address(k, g, 1), {children[3], children[2]});
+        end
+        vector_mode[k] = VECTOR_RANDOM;
+        vector_density[k] = $urandom_range(90, 40);
+      end
+
+      first = model.trace_count;
+      run_edges(edges, "every group and root");
+      check_recent_trace(edges);
+      check_counters();
+      for (int r = 0; r < ROOTS; r++) begin
+        int gos = 0;
+        foreach (records[i]) if (records[i].number >= first && records[i].go.root == r) gos++;
+        if (gos < 2) fail($sformatf("root %0d had %0d edges in the run over every root", r, gos));
+        check_register(next_lo_address(r));
+        check_register(root_address(r));
+      end
+      model.masks_optional = 0;
+    endtask
+
     // TEST: TRAFFIC
     // The workload keeps the pickers busy and measures the pick rate. The
     // stall variant starves the issue ports, so lists drain behind later edges.
@@ -2244,6 +2319,7 @@ module sched_tb;
       "reset_core":  sequences.test_resets(RESET_CORE);
       "reset_hclk":  sequences.test_resets(RESET_HCLK);
       "reset_both":  sequences.test_resets(RESET_BOTH);
+      "groups":      sequences.test_groups();
       "stalls":      sequences.test_traffic(0);
       "workload":    sequences.test_traffic(1);
       default:       fail($sformatf("unknown test %s", test_name));

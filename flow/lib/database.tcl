@@ -1,7 +1,6 @@
 # SESSION
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-set core_period_ps $::env(CORE_PERIOD_PS)
 source flow/$level/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl

@@ -43,7 +43,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-set figures [report_stage 3_place]
+report_stage 3_place
 
 # CHECKS
 check_constraints

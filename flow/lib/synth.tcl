@@ -54,12 +54,13 @@ foreach module $synth_keep_modules {
 }
 
 # GENERIC SYNTHESIS
+# The platform's full-adder map is left out, so adders are mapped by ABC for delay.
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -noabc -extra-map $kogge_stone
 opt -purge
 renames -wire
 
-# Adders are left to ABC, without the platform's full-adder map, because mapped gates are faster here.
+# FLOPS
 set primary [lindex $vt_list 0]
 dfflibmap -liberty [lsearch -inline $synth_libs *_SEQ_${primary}_*] {*}$dont_use_args
 opt
@@ -82,6 +83,7 @@ foreach module $synth_blackboxes {
         setparam -unset $parameter t:$module
     }
 }
+
 hilomap -singleton -hicell [cell_name TIEHIx1 $primary] H -locell [cell_name TIELOx1 $primary] L
 insbuf -buf [cell_name BUFx2 $primary] A Y
 

@@ -17,13 +17,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # SLICES
 # West to east: slice 0 and slice 1 in R0, the top's own region, slice 2 and slice 3 in MY.
-# Every channel, between two slices, a slice and the region, or a slice and the die edge,
-# is 6.264 um (116 sites), and the north and south channels come out at about 7.4 um.
+# Every channel between two slices, a slice and the region, or a slice and the die edge is
+# 6.264 um (116 sites) wide. The slices sit on the row grid nearest the middle, which leaves
+# 7.56 um south of them and 7.29 um north.
 set slice [instances_of sched_slice]
 set slice_width [microns [[[lindex $slice 0] getMaster] getWidth]]
 set slice_height [microns [[[lindex $slice 0] getMaster] getHeight]]
 set channel [expr {116 * $site_width}]
-set slice_y [expr {$core_y0 + round(($die_height - $slice_height) / 2 / $row_height - 2) * $row_height}]
+set slice_y [expr {round(($die_height - $slice_height) / 2 / $row_height) * $row_height}]
 set slice_x [list \
     $channel \
     [expr {2 * $channel + $slice_width}] \

@@ -1,0 +1,14 @@
+run,level,stage,period_ps,cells,cell_area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record
+slice_synth_256,sched_slice,synthesis,1250,20272,2616,,,,,,,slice_synthesis.rst
+slice_synth_224,sched_slice,synthesis,1250,19970,2570,,,,,,,slice_synthesis.rst
+slice_synth_192,sched_slice,synthesis,1250,19526,2520,,,,,,,slice_synthesis.rst
+slice_trial,sched_slice,placement (stand-in netlist),1250,2055,395,29.33,-0.17,-0.17,-21.39,,,slice_floorplan_trial.rst
+slice_place_1,sched_slice,placement,1250,21303,3034,47.45,-3.10,-6.36,-8.41,,,slice_place.rst
+slice_place_2,sched_slice,placement,1250,21184,3014,47.31,2.65,0.00,-8.41,,,slice_place.rst
+slice_place_3,sched_slice,placement,1250,21185,3015,47.33,-1.59,-1.59,-4.30,0,,slice_place.rst
+slice_place_4,sched_slice,placement,1250,21115,3007,47.27,3.15,0.00,-4.07,0,,slice_place.rst
+top_place_1,sched_top,placement (checks failed),1250,19181,2805,,127.44,0.00,-7.87,,,top_place.rst
+top_place_2,sched_top,placement,1250,19212,2814,,124.56,0.00,-9.08,0,,top_place.rst
+top_place_3,sched_top,placement,1250,19177,2816,,25.82,0.00,-8.95,0,,top_place.rst
+top_place_4,sched_top,placement,1250,19144,2813,,26.64,0.00,-9.07,0,,top_place.rst
+slice_place_5,sched_slice,placement,1250,21375,3038,47.48,1.77,0.00,-7.36,0,,slice_place.rst
