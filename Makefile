@@ -17,8 +17,8 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/sched_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/sched_top.function
-	$(SIGNOFF) run signoff/sched_slice.toml --only lock,design,bench -j 4 --out $(CI_OUT)/sched_slice.function
+	$(SIGNOFF) run signoff/sched_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/sched_top.function
+	$(SIGNOFF) run signoff/sched_slice.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/sched_slice.function
 
 ci-flow: slice-place top-synth
 	$(SIGNOFF) run signoff/sched_slice.toml --early $(sched_slice_DIR)/3_place.odb --out $(CI_OUT)/sched_slice.early

@@ -15,7 +15,7 @@
     "files": ["model/sched_model_pkg.sv", "tb/sched_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=regs +seed=1",

@@ -71,9 +71,12 @@ module sched_tb;
   string test_name = "regs";
 
   // CLOCKS AND RESETS
+  // core_rst_n starts high and falls at the first falling edge of core_clk,
+  // so that the power-up reset is a fall like any other and the outputs are
+  // judged from the same edge.
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic hresetn = 1'b0;
 
   // PORTS
@@ -336,7 +339,7 @@ module sched_tb;
       if (edges_since_fall >= 5) begin
         expect_core_outputs_low($sformatf("after edge %0d of core reset", edges_since_fall - 1));
       end
-    end else begin
+    end else if (edges_since_fall != 0) begin
       edges_since_rise++;
       if (edges_since_rise <= 6) begin
         expect_core_outputs_low($sformatf("after edge %0d since core reset rose", edges_since_rise - 1));
@@ -606,7 +609,8 @@ module sched_tb;
       watch_link(proposal_taken, go_taken);
     end
     for (int k = 0; k < SLICES; k++) drive_issue_ready(k);
-    for (int k = 0; k < SLICES; k++) drive_enable(k, vector_taken[k]);
+    // A vector taken in core reset is discarded and offered again.
+    for (int k = 0; k < SLICES; k++) drive_enable(k, vector_taken[k] && !core_hold);
     drive_link(proposal_taken && !core_hold, go_taken && !core_hold);
   end
 
