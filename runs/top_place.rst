@@ -73,3 +73,11 @@ A global route of the run 4 database (M2 to M7, not part of the flow) has no ove
 Not checked: the slices' internal paths (the top's timing uses their models), hold, the clock
 trunk, routing, DRC and IR drop. The top's shift constraints read without a warning, and
 1,283 gated registers show as unconstrained in OpenSTA in shift, as in the slice.
+
+Global-route estimate
+---------------------
+
+A global route of the run 4 database (a scratch script, not part of the flow: global route with
+``-allow_congestion``, then ``estimate_parasitics -global_routing``) leaves the top at
+-12.5 ps of setup slack (TNS -12.5 ps) at 1250 ps, against +26.6 ps at placement. The slices
+are read through their placed abstracts, so paths inside them are not in this figure.
