@@ -14,28 +14,40 @@ macros.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on their designed floorplans at 1.25 ns. Clock trees, routing, GDS and
-the full `signoff run` have not been done yet. Figures below come from the
-runs recorded in `runs/`, made from commit FIGURES_COMMIT.
+placed on their designed floorplans at 1.25 ns with scan chains stitched.
+Clock trees, routing, GDS and the full `signoff run` have not been done yet,
+and the RTL is not frozen. The figures below come from the runs recorded in
+`runs/` (table in `runs/runs.csv`). Layout figures are from commit b307e84
+(RTL and flow) and bench and mutant figures from commit 1b62415, on the slow
+corner with ideal clocks.
+Figures through the SRAMs rest on their typical-only Liberty and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, trial placement, slow corner | WNS >= -62 ps at 1.25 ns | slice -1.6 ps, top +25.8 ps (ideal clocks) | `runs/place_1250.rst` |
-| Core clock at freeze | 1.30 ns, signed off | not yet routed | |
+| Trial placement, slow corner | WNS at least -62 ps at 1.25 ns | slice +1.8 ps, top +26.6 ps | `runs/slice_place.rst` run 5, `runs/top_place.rst` run 4 |
+| Same, global-route estimate | (not a limit) | slice -118 ps, top -12.5 ps | same records |
+| Core clock at freeze | 1.30 ns, signed off | not routed yet | |
 | Core clock after ECO | 1.25 ns, signed off | not started | |
-| Cells per slice | about 24,000 planned | 20,272 synthesized, 21,185 placed | `runs/synth_first.rst` |
-| Cells, top's own logic | about 13,000 planned | 18,214 synthesized, 19,177 placed | `runs/synth_first.rst` |
-| Slice utilization | at most 52% | 47.3% placed | `runs/place_1250.rst` |
-| SLVT share | at most 28% (12% at freeze) | slice 1.9%, top 0.1% placed | `runs/place_1250.rst` |
-| Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, workload run) | bench |
-| Scan chains | at most 500 flops | slice 8 x 439, top 7 x 448 + 1 x 96 (hclk) | scan shift simulation |
-| Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly | bench run `children` |
+| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 20,272 synthesized at 256 (nearest), 21,375 placed | `runs/slice_synthesis.rst` |
+| Cells, top's own logic | about 13,000 planned | 19,144 placed | `runs/top_place.rst` |
+| Slice utilization | at most 52% | 47.5% placed | `runs/slice_place.rst` |
+| SLVT share | at most 28% (12% at freeze) | slice 1.8%, top 0.1% placed | same records |
+| Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
+| Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` |
+| Mutants, slice | same | 23 of 30 (open, in `signoff/pending`) | same |
+| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 439 at most; top 7 of 448 at most and 1 of 96 on `hclk`; all 40 shift | `make scan-shift` |
+| No control output unknown after reset | four-state simulation | passes on RTL and netlists | `make four-state` |
 | Skew across the hierarchy | within 100 ps | no clock tree yet | |
 | Static IR drop | 1.0% slice, 1.0% top | not measured | |
-| Channels | at most 12 um | die 920 x 88 um, channels of 8 um | floorplan scripts |
+| Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `flow/sched_top/floorplan.tcl` |
 
-What is closed and what is open is listed in `signoff/pending` once the first
-full sign-off run has been made.
+Closed: the trial netlist at full size, both levels placed within 5% of
+1.25 ns, the testbench (12 runs), the top's mutants, the floorplan and scan
+target check, the four-state check and the scan shift simulation. Open: the
+slice's mutants, the compactor loop at global route, clock trees, routing,
+GDS, the full sign-off run and the RTL freeze.
 
 ## Tools
 
