@@ -23,7 +23,7 @@ ci-function:
 ci-flow: slice-place top-synth
 	$(SIGNOFF) run signoff/sched_slice.toml --early $(sched_slice_DIR)/3_place.odb --out $(CI_OUT)/sched_slice.early
 	$(SIGNOFF) run signoff/sched_top.toml --early $(sched_top_DIR)/1_synth.v --out $(CI_OUT)/sched_top.early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-floorplan-selftest
 
 bench:
 	$(SIGNOFF) run signoff/sched_top.toml --only design,bench -j 4 --out build/bench/signoff

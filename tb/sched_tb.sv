@@ -1757,6 +1757,49 @@ module sched_tb;
         check_counters();
       end
       if (picks_of(model.trace_count - 1) != 2) fail("edge with children of clear enable bits picked other than 2 groups");
+
+      test_lanes();
+    endtask
+
+    // TEST: ACTIVATION LANES
+    // Groups 100 to 110 of slices 1 to 3 are parents on root 16. In rotation e, lane L of slice 0
+    // carries group 12 * k + (L + e) mod 12 from parent 100 + k, so over twelve rotations every
+    // lane reaches every group of slice 0 once, alone in its edge. In a second edge per rotation,
+    // slices 1 and 3 send the same numbers to the leaves of slice 2 instead, and slice 0 must
+    // ignore them on its lanes.
+    function automatic int lane_target(int rotation, int parent, int lane);
+      return 12 * parent + (lane + rotation) % 12;
+    endfunction
+
+    task automatic test_lanes();
+      int first;
+      int cycles;
+
+      link_go_delay_min = 0;
+      link_go_delay_max = 2;
+      for (int k = 0; k < SLICES; k++) vector_mode[k] = VECTOR_ONES;
+      for (int g = 0; g < GROUPS; g++) group_with(0, g, -1, 0, 0, 0, 0, blocks_of(g));
+
+      for (int rotation = 0; rotation < 12; rotation++) begin
+        for (int foreign = 0; foreign < 2; foreign++) begin
+          for (int s = 1; s < SLICES; s++) begin
+            for (int parent = 0; parent < 11; parent++) begin
+              bit [15:0] children [4];
+              for (int r = 0; r < 4; r++) begin
+                int t = lane_target(rotation, parent, 4 * (s - 1) + r);
+                children[r] = 0;
+                if ((!foreign || s == 2) && t < GROUPS) children[r] = child_record(0, t);
+                if (foreign && s != 2 && t < 100) children[r] = child_record(2, t);
+              end
+              group_with(s, 100 + parent, 16, children[0], children[1], children[2], children[3],
+                         blocks_of(100 + parent));
+            end
+          end
+          run_scenario(16, 1, foreign ? "lanes to slice 2" : "lanes to slice 0", first);
+          check_scenario(first, cycles);
+        end
+      end
+      check_counters();
     endtask
 
     // TEST: LATE VECTOR
