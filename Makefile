@@ -6,7 +6,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
 
-.PHONY: all ci ci-function ci-flow bench early check-floorplan signoff
+.PHONY: all ci ci-function ci-flow bench
 
 all: slice-place top-place
 
