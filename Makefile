@@ -11,9 +11,10 @@ include scripts/scan.mk
 all: slice-place top-place
 
 # CONTINUOUS INTEGRATION
-# The function checks and the slice flow run side by side.
+# The function checks run first and alone, so that the bench's time is not stretched by the flow.
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
 	@echo "ci: all checks passed"
 
 ci-function:

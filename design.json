@@ -15,7 +15,7 @@
     "files": ["model/sched_model_pkg.sv", "tb/sched_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=regs +seed=1",

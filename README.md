@@ -18,7 +18,7 @@ placed on their designed floorplans at 1.25 ns with scan chains stitched.
 Clock trees, routing, GDS and the full `signoff run` have not been done yet,
 and the RTL is not frozen. The figures below come from the runs recorded in
 `runs/` (table in `runs/runs.csv`). Layout figures are from commit b307e84
-(RTL and flow) and bench and mutant figures from commit 1b62415, on the slow
+(RTL and flow) and bench and mutant figures from the commit that adds the activation lanes test to the `children` run, on the slow
 corner with ideal clocks.
 Figures through the SRAMs rest on their typical-only Liberty and are
 estimates.
@@ -36,7 +36,7 @@ estimates.
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` |
-| Mutants, slice | same | 23 of 30 (open, in `signoff/pending`) | same |
+| Mutants, slice | same | 27 of 30, 20 of 20 | same |
 | Scan chains | at most 500 flip-flops, one clock each | slice 8 of 439 at most; top 7 of 448 at most and 1 of 96 on `hclk`; all 40 shift | `make scan-shift` |
 | No control output unknown after reset | four-state simulation | passes on RTL and netlists | `make four-state` |
 | Skew across the hierarchy | within 100 ps | no clock tree yet | |
@@ -44,9 +44,9 @@ estimates.
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `flow/sched_top/floorplan.tcl` |
 
 Closed: the trial netlist at full size, both levels placed within 5% of
-1.25 ns, the testbench (12 runs), the top's mutants, the floorplan and scan
+1.25 ns, the testbench (12 runs), the mutants of both levels, the floorplan and scan
 target check, the four-state check and the scan shift simulation. Open: the
-slice's mutants, the compactor loop at global route, clock trees, routing,
+compactor loop at global route, clock trees, routing,
 GDS, the full sign-off run and the RTL freeze.
 
 ## Tools
