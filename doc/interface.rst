@@ -505,7 +505,8 @@ its minimum length with its clock running:
      - 32 ``hclk`` cycles
      - the bridge's ``hclk`` side only; the scheduler keeps running
 
-The lengths cover the two-flop reset synchronizers, the reset pipeline to the
+A reset pulse shorter than its minimum length is not supported, and its
+outcome is not specified. The lengths cover the two-flop reset synchronizers, the reset pipeline to the
 slices and the longest core-side operation that a crossing can have started,
 plus the round trip of the handshake described below.
 
