@@ -52,7 +52,9 @@ module sched_compactor (
     assign list_final = list_open & ~scan_left & ~(|address_valid);
     assign draining_now = list_waiting | scan_left | (|address_valid) | (|push_valid);
     assign spare_free = ~list_waiting_next;
-    assign clear_valid = |lane_go;
+    // The closed buffer's clock gate opens for the whole scan. Taken from lane_go, its enable
+    // would sit behind the find-first and miss the gate's early setup.
+    assign clear_valid = scanning;
 
     // LANES
 

@@ -18,25 +18,28 @@ module sched_find_first #(
 
     // PREFIX OR
 
-    // After each level a bit holds the OR of every request from the start of
-    // its aligned block up to itself, so the depth is log2(WIDTH) and not WIDTH.
-    logic [WIDTH-1:0] covered;
+    // Level n+1 holds, in each bit, the OR of every request from the start of its
+    // aligned block of 2**(n+1) up to itself. The ORs of each level are kept as nets,
+    // because synthesis otherwise folds the tree into one long chain.
+    logic [LEVELS:0][WIDTH-1:0] covered;
+    (* keep *) logic [LEVELS-1:0][WIDTH/2-1:0] joined;
 
-    always_comb begin
-        covered = request;
-        for (int level = 0; level < LEVELS; level++) begin
-            for (int position = 0; position < WIDTH; position++) begin
-                if (((position >> level) & 1) == 1) begin
-                    covered[position] = covered[position] | covered[((position >> level) << level) - 1];
-                end
-            end
+    assign covered[0] = request;
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+        for (genvar pair = 0; pair < WIDTH / 2; pair++) begin : g_join
+            localparam int Upper = ((pair >> level) << (level + 1)) | (1 << level) | (pair & ((1 << level) - 1));
+            localparam int Lower = ((Upper >> level) << level) - 1;
+            assign joined[level][pair] = covered[level][Upper] | covered[level][Lower];
+            assign covered[level+1][Upper] = joined[level][pair];
+            assign covered[level+1][Upper-(1<<level)] = covered[level][Upper-(1<<level)];
         end
     end
 
     // ONE-HOT AND INDEX
 
-    assign first = request & ~{covered[WIDTH-2:0], 1'b0};
-    assign any = covered[WIDTH-1];
+    assign first = request & ~{covered[LEVELS][WIDTH-2:0], 1'b0};
+    assign any = covered[LEVELS][WIDTH-1];
 
     for (genvar bit_number = 0; bit_number < LEVELS; bit_number++) begin : g_index
         assign index[bit_number] = |(first & index_members(bit_number));

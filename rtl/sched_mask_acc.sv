@@ -24,6 +24,7 @@ module sched_mask_acc #(
     logic         or_valid;
     logic         or_upper;
     logic         active;         // buffer taking the open edge's picks
+    logic [15:0]  closed_select;  // copies of active, one per 16 bits of the closed list
     logic [255:0] blocks;
     logic [255:0] buffer_bits [2];
     logic         low_ce;
@@ -63,10 +64,12 @@ module sched_mask_acc #(
             or_valid <= 1'b0;
             or_upper <= 1'b0;
             active   <= 1'b0;
+            closed_select <= '0;
         end else begin
             or_valid <= read_valid;
             or_upper <= read_group[6];
             active   <= active ^ swap;
+            closed_select <= closed_select ^ {16{swap}};
         end
     end
 
@@ -104,6 +107,11 @@ module sched_mask_acc #(
         assign buffer_bits[buffer] = bits & BLOCKS_USED;
     end
 
-    assign closed_list = active ? buffer_bits[0] : buffer_bits[1];
+    // The closed-list select heads the compactor's one-cycle loop and drives 256 multiplexers.
+    // Each 16 bits take their own copy of active, which toggles on its own so that synthesis
+    // keeps the copies apart.
+    for (genvar part = 0; part < 16; part++) begin : g_closed
+        assign closed_list[16*part +: 16] = closed_select[part] ? buffer_bits[0][16*part +: 16] : buffer_bits[1][16*part +: 16];
+    end
 
 endmodule
