@@ -1,6 +1,6 @@
 # FLOW SETTINGS
 FLOW_BUILD     ?= build
-CORE_PERIOD_PS ?= 1250
+CORE_PERIOD_PS ?= 1300
 CONE_BLOCKS    ?=
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 YOSYS          ?= yosys
@@ -54,13 +54,41 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$($(1)_ENV) STAGE=3_place $$(OPENROAD) -log $$($(1)_DIR)/logs/3_place_shift.log flow/lib/modes.tcl \
 		|| { rm -f $$@; exit 1; }
 
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb flow/lib/cts.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/4_cts.log flow/lib/cts.tcl
+
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/4_cts.odb flow/lib/route.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
+
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route.log flow/lib/route.tcl
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+		$$($(1)_SETUP) $$($(1)_SDC) $(3) FORCE
+	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/6_final.stamp
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/6_final.log flow/lib/final.tcl
+	$$($(1)_ENV) STAGE=final $$(OPENROAD) -log $$($(1)_DIR)/logs/6_final_shift.log flow/lib/modes.tcl \
+		|| { rm -f $$@; exit 1; }
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb
+
 runs/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$($(1)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log $$($(1)_DIR)/logs/image.log flow/lib/image.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-image $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-image $(2)-clean
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place: $$($(1)_DIR)/3_place.odb
+$(2)-cts: $$($(1)_DIR)/4_cts.odb
+$(2)-route: $$($(1)_DIR)/5_route.odb
+$(2)-final: $$($(1)_DIR)/final.odb
 $(2)-image: runs/$(1)_place.png
 $(2)-clean:
 	rm -rf $$($(1)_DIR)
@@ -70,15 +98,15 @@ endef
 sched_slice_PARAMETERS = $(if $(CONE_BLOCKS),CONE_BLOCKS $(CONE_BLOCKS))
 $(eval $(call level_rules,sched_slice,slice,))
 
-# The top reads the slice as a macro, by the views written from the placed slice.
+# The top reads the slice as a macro, by the views written from the routed slice.
 SLICE_ABSTRACT := $(sched_slice_DIR)/abstract
 SLICE_VIEWS := $(SLICE_ABSTRACT)/sched_slice.lef $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/sched_slice_$(corner).lib)
 
-$(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/3_place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
+$(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/final.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
 	@mkdir -p $(SLICE_ABSTRACT)
 	$(sched_slice_ENV) VIEW=lef $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_lef.log flow/lib/abstract.tcl
 
-$(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/3_place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
+$(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/final.odb $(sched_slice_DIR)/final.spef flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
 	@mkdir -p $(SLICE_ABSTRACT)
 	$(sched_slice_ENV) VIEW=$* $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
 
@@ -88,3 +116,61 @@ slice-abstract: $(SLICE_VIEWS)
 # TOP
 sched_top_PARAMETERS =
 $(eval $(call level_rules,sched_top,top,$(SLICE_VIEWS)))
+
+# GDS STREAM
+# Timing repair can place any threshold, so the cell views of all three are read.
+# The macro lists repeat those of each level's setup.tcl. A macro left out here stops the stream.
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_STREAM   := $(PYTHON_EXE) flow/lib/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+sched_slice_MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+sched_top_MACRO_LEFS := $(foreach macro,fakeram_32x46 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(sched_slice_DIR)/final.gds: $(sched_slice_DIR)/final.def flow/lib/gds.py
+	$(GDS_STREAM) --def $< --top sched_slice --out $@ \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(sched_slice_MACRO_LEFS) \
+		--gds $(CELL_GDS)
+
+# The slices are streamed from the slice's own GDS, in place of the abstract read with the DEF.
+$(sched_top_DIR)/final.gds: $(sched_top_DIR)/final.def $(sched_slice_DIR)/final.gds $(SLICE_ABSTRACT)/sched_slice.lef \
+		flow/lib/gds.py
+	$(GDS_STREAM) --def $< --top sched_top --out $@ \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(sched_top_MACRO_LEFS) $(SLICE_ABSTRACT)/sched_slice.lef \
+		--gds $(CELL_GDS) $(sched_slice_DIR)/final.gds
+
+# Each case must stop the stream with the line named on its "# Expected:" line and leave no file.
+# The cases are streamed without the SLVT cell GDS.
+GDS_CHECKS := $(FLOW_BUILD)/checks
+
+.PHONY: slice-gds top-gds gds-selftest
+slice-gds: $(sched_slice_DIR)/final.gds
+top-gds: $(sched_top_DIR)/final.gds
+
+gds-selftest:
+	@mkdir -p $(GDS_CHECKS)
+	@status=0; \
+	for case in tests/cases/gds_*.def; do \
+	    name=$$(basename $$case .def); \
+	    log=$(GDS_CHECKS)/$$name.log; \
+	    out=$(GDS_CHECKS)/$$name.gds; \
+	    expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	    rm -f $$out; \
+	    if $(GDS_STREAM) --def $$case --top $$name --out $$out --lef $(TECH_LEF) $(CELL_LEFS) \
+	            --gds $(filter-out %_SL_220121a.gds,$(CELL_GDS)) > $$log 2>&1; then \
+	        echo "FAIL $$case: the stream passed"; \
+	        status=1; \
+	    elif [ -z "$$expected" ] || ! grep -qE -- "^$$expected" $$log; then \
+	        echo "FAIL $$case: no line matching '$$expected' in $$log"; \
+	        status=1; \
+	    elif [ -e $$out ]; then \
+	        echo "FAIL $$case: $$out was written"; \
+	        status=1; \
+	    else \
+	        echo "PASS $$case: $$(grep -m1 -E -- "^$$expected" $$log)"; \
+	    fi; \
+	done; \
+	exit $$status

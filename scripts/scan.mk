@@ -1,6 +1,6 @@
 # SCAN CHAINS AND SHIFT SIMULATION
 FLOW_BUILD     ?= build
-CORE_PERIOD_PS ?= 1250
+CORE_PERIOD_PS ?= 1300
 OPENROAD       ?= openroad -no_init -no_splash -threads 4 -exit
 SCAN_BUILD     ?= $(FLOW_BUILD)/scan
 SCAN_SHIFT     := python3 scripts/scan_shift.py
@@ -49,3 +49,17 @@ scan-shift-selftest: $(SCAN_SLICE)/4_scan.v
 		echo "FAIL scan shift selftest: the check did not single out the shortened chain $(SCAN_SELFTEST_CHAIN)"; \
 		exit 1; \
 	fi
+
+# SHIFT THROUGH THE FINAL NETLISTS
+# The chains are stitched in placement, so the final netlists carry them with the placed reports.
+.PHONY: scan-shift-final scan-shift-final-slice scan-shift-final-top
+scan-shift-final: scan-shift-final-slice scan-shift-final-top
+
+scan-shift-final-slice: $(FLOW_BUILD)/sched_slice/final.v
+	$(SCAN_SHIFT) run --netlist $< --report $(FLOW_BUILD)/sched_slice/reports/scan_chains.txt \
+		--out $(SCAN_BUILD)/final/sched_slice
+
+scan-shift-final-top: $(FLOW_BUILD)/sched_top/final.v $(FLOW_BUILD)/sched_slice/final.v
+	$(SCAN_SHIFT) run --netlist $< --report $(FLOW_BUILD)/sched_top/reports/scan_chains.txt \
+		--block-netlist $(FLOW_BUILD)/sched_slice/final.v \
+		--block-report $(FLOW_BUILD)/sched_slice/reports/scan_chains.txt --out $(SCAN_BUILD)/final/sched_top

@@ -7,9 +7,11 @@ synth = "build/sched_top/1_synth.v"
 odb = "build/sched_top/final.odb"
 gds = "build/sched_top/final.gds"
 
+# The frozen revision is built and signed off at 1.30 ns. The 800 MHz revision follows by timing ECO.
 [[mode]]
 name = "func"
 sdc = ["flow/sched_top/func.sdc"]
+vars = { CORE_PERIOD_PS = "1300" }
 
 [[mode]]
 name = "shift"

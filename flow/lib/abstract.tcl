@@ -8,14 +8,16 @@ set views_dir $build_dir/abstract
 file mkdir $views_dir
 
 if {$view eq "lef"} {
-    read_db $build_dir/3_place.odb
+    read_db $build_dir/final.odb
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef.part
     file rename -force $views_dir/$design.lef.part $views_dir/$design.lef
     exit
 }
 
 set corners [list $view]
-open_stage 3_place
+open_stage final
+read_spef -corner $view $build_dir/final.spef
+set ::clock_tree_built 1
 
 # write_timing_model counts an input's driving cell into every arc, the clock's too, so the
 # model is written from the functional constraints without their drivers.
@@ -30,7 +32,6 @@ unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
-estimate_parasitics -placement
 set model $views_dir/${design}_$view.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $model.part
 file rename -force $model.part $model

@@ -5,11 +5,19 @@ source flow/lib/database.tcl
 # database and holds them to the same rule: no name that matches nothing.
 set stage $::env(STAGE)
 open_stage $stage
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/final.spef
+    }
+}
 read_constraints shift
 
 # In shift, OpenSTA passes no clock edge through a clock gate whose test enable is held high, so
 # the gated registers show up as unconstrained here. Sign-off times them, so the count is only reported.
-estimate_parasitics -placement
+if {$stage ne "final"} {
+    estimate_parasitics -placement
+}
 set file $build_dir/reports/${stage}_shift.rpt
 check_setup -verbose -unconstrained_endpoints > $file
 report_checks -path_delay min_max -group_path_count 5 -format end >> $file

@@ -41,3 +41,7 @@ set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
 set place_density 0.60
 set routing_adjustment 0.25
 set setup_margin_ps 0
+
+# ROUTING
+set route_threads 8
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,36 @@
+source flow/lib/database.tcl
+source flow/lib/clock_tree.tcl
+
+# FILL
+open_stage 5_route
+filler_placement $fill_cells
+global_connect
+check_legal_placement
+check_supplies
+
+# HAND-OFF FILES
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build_dir/final.odb.part
+write_def $build_dir/final.def.part
+# The netlist leaves out the cells without logic (fill and taps), as simulators and sta expect.
+write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $build_dir/final.v.part
+foreach file {final.odb final.def final.v} {
+    file rename -force $build_dir/$file.part $build_dir/$file
+}
+
+# PARASITICS
+# The kit has one set of extraction rules. It is read back for each corner on its own.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef.part
+file rename -force $build_dir/final.spef.part $build_dir/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+
+# FINAL TIMING
+set ::clock_tree_built 1
+read_constraints func
+report_stage 6_final
+report_clock_tree 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_final_electrical.rpt
+finish_checks 6_final

@@ -1,0 +1,46 @@
+source flow/lib/database.tcl
+source flow/$level/clock.tcl
+
+# SETUP
+open_stage 4_cts
+set ::clock_tree_built 1
+read_constraints func
+set_cell_restrictions
+foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells */$cell]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# GLOBAL ROUTE
+# Overflow stops the stage, so detailed routing only starts from a clean global route.
+pin_access
+global_route -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_route_before_repair
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+unset_case_analysis [get_ports $test_ports]
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+set_case_analysis 0 [get_ports $test_ports]
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
+global_connect
+estimate_parasitics -global_routing
+report_stage 5_global_route
+report_clock_tree 5_global_route
+check_legal_placement
+check_supplies
+finish_checks 5_global_route
+save_stage 5_global_route
+
+# DETAILED ROUTE
+# Route threads are pinned, so that a run repeats exactly.
+set_thread_count $route_threads
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+save_stage 5_route
