@@ -5,6 +5,7 @@ CI_OUT ?= build/ci
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/targets.mk
 
 .PHONY: all ci ci-function ci-flow bench
 
@@ -18,8 +19,8 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/sched_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/sched_top.function
-	$(SIGNOFF) run signoff/sched_slice.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/sched_slice.function
+	$(SIGNOFF) run signoff/sched_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/sched_top.function
+	$(SIGNOFF) run signoff/sched_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/sched_slice.function
 
 ci-flow: slice-place top-synth
 	$(SIGNOFF) run signoff/sched_slice.toml --early $(sched_slice_DIR)/3_place.odb --out $(CI_OUT)/sched_slice.early

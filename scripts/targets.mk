@@ -1,0 +1,76 @@
+STA ?= sta -no_init -no_splash -threads 4 -exit
+FLAT_TIMING = $(STA) scripts/flat_timing.tcl
+CHECK_TARGETS = $(OPENROAD) scripts/check_targets.tcl
+
+.PHONY: flat-timing flat-timing-selftest check-targets check-targets-selftest
+
+# FLAT TIMING AND CHIP TARGETS
+# The final files are no prerequisites here, so these targets never start the flow. The scripts
+# fail on a missing file instead.
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log; \
+	        CORNER=$$corner MODE=$$mode $(FLAT_TIMING) > $$log 2>&1; \
+	        result=$$?; \
+	        grep -E '^(PASS|FAIL|INFO) ' $$log; \
+	        if [ $$result -ne 0 ]; then \
+	            status=1; \
+	            grep -q '^flat_timing ' $$log || echo "FAIL flat timing $$corner $$mode: sta stopped with $$result, see $$log"; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# Each case runs at the slow corner in functional mode, and must make the check fail with the
+# line named on its "# Expected:" line.
+flat-timing-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for case in tests/cases/flat_timing_*.tcl; do \
+	    log=$(CHECKS_DIR)/$$(basename $$case .tcl).log; \
+	    expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	    if CORNER=slow MODE=func CHECK_CASE=$$case FLAT_REPORT_DIR=$(CHECKS_DIR)/selftest \
+	            $(FLAT_TIMING) > $$log 2>&1; then \
+	        echo "FAIL $$case: the check passed"; \
+	        status=1; \
+	    elif [ -z "$$expected" ] || ! grep -qE -- "^$$expected" $$log; then \
+	        echo "FAIL $$case: no line matching '$$expected' in $$log"; \
+	        status=1; \
+	    else \
+	        echo "PASS $$case: $$(grep -m1 -E -- "^$$expected" $$log)"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The slice runs first, because the top's session adds four slices to its own SLVT count.
+check-targets:
+	@status=0; \
+	LEVEL=sched_slice $(CHECK_TARGETS) || status=1; \
+	LEVEL=sched_top $(CHECK_TARGETS) || status=1; \
+	exit $$status
+
+# Each case names its level on a "# Level:" line.
+check-targets-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for case in tests/cases/targets_*.tcl; do \
+	    log=$(CHECKS_DIR)/$$(basename $$case .tcl).log; \
+	    level=$$(sed -n 's/^# Level: //p' $$case); \
+	    expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	    if [ -z "$$level" ]; then \
+	        echo "FAIL $$case: no '# Level:' line"; \
+	        status=1; \
+	    elif LEVEL=$$level CHECK_CASE=$$case $(CHECK_TARGETS) > $$log 2>&1; then \
+	        echo "FAIL $$case: the check passed"; \
+	        status=1; \
+	    elif [ -z "$$expected" ] || ! grep -qE -- "^$$expected" $$log; then \
+	        echo "FAIL $$case: no line matching '$$expected' in $$log"; \
+	        status=1; \
+	    else \
+	        echo "PASS $$case: $$(grep -m1 -E -- "^$$expected" $$log)"; \
+	    fi; \
+	done; \
+	exit $$status
