@@ -7,9 +7,10 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/targets.mk
 
-.PHONY: all ci ci-function ci-flow bench
+.PHONY: all ci ci-function ci-flow bench signoff own-checks
 
-all: slice-place top-place
+# Every level to GDS, with the slice's views that chip integration takes.
+all: slice-gds slice-abstract top-gds
 
 # CONTINUOUS INTEGRATION
 # The function checks run first and alone, so that the bench's time is not stretched by the flow.
@@ -29,3 +30,24 @@ ci-flow: slice-place top-synth
 
 bench:
 	$(SIGNOFF) run signoff/sched_top.toml --only design,bench -j 4 --out build/bench/signoff
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level (the slice first,
+# since the top's run looks for the slice's passing run), and the project's own checks.
+# Every step runs, and the target fails where one fails.
+signoff: all
+	@status=0; \
+	$(SIGNOFF) run signoff/sched_slice.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/sched_top.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for target in scan-shift-final scan-shift-selftest four-state-final four-state-selftest \
+	        flat-timing flat-timing-selftest check-targets check-targets-selftest \
+	        check-floorplan check-floorplan-selftest gds-selftest; do \
+	    $(MAKE) $$target || { echo "own-checks: $$target failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -55,7 +55,7 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 		|| { rm -f $$@; exit 1; }
 
 $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb flow/lib/cts.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
-		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+		$$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
@@ -100,7 +100,8 @@ $(eval $(call level_rules,sched_slice,slice,))
 
 # The top reads the slice as a macro, by the views written from the routed slice.
 SLICE_ABSTRACT := $(sched_slice_DIR)/abstract
-SLICE_VIEWS := $(SLICE_ABSTRACT)/sched_slice.lef $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/sched_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE_ABSTRACT)/sched_slice.lef $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/sched_slice_$(corner).lib) \
+	$(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/sched_slice_$(corner).latency)
 
 $(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/final.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
 	@mkdir -p $(SLICE_ABSTRACT)
@@ -109,6 +110,9 @@ $(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/final.odb flow/lib/abstrac
 $(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/final.odb $(sched_slice_DIR)/final.spef flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc
 	@mkdir -p $(SLICE_ABSTRACT)
 	$(sched_slice_ENV) VIEW=$* $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
+
+# Each Liberty session also writes the slice's mean register latency at its corner.
+$(SLICE_ABSTRACT)/sched_slice_%.latency: $(SLICE_ABSTRACT)/sched_slice_%.lib
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)

@@ -1,7 +1,7 @@
 CHECKS_DIR := $(FLOW_BUILD)/checks
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-selftest four-state four-state-selftest
+.PHONY: check-floorplan check-floorplan-selftest four-state four-state-final four-state-selftest
 
 # FLOORPLAN AND SCAN TARGETS
 # The top is checked once it has been placed.
@@ -37,6 +37,9 @@ check-floorplan-selftest: $(sched_slice_DIR)/3_place.odb
 # FOUR-STATE RESET
 four-state:
 	scripts/four_state.sh
+
+four-state-final:
+	FOUR_STATE_FINAL=1 scripts/four_state.sh
 
 four-state-selftest:
 	@mkdir -p $(CHECKS_DIR)

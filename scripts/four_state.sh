@@ -73,4 +73,21 @@ else
     echo "four-state netlist: not run, $top_netlist or $slice_netlist is missing"
 fi
 
+# FINAL NETLISTS
+# Asked for by make signoff, where a missing netlist fails.
+if [[ ${FOUR_STATE_FINAL:-0} == 1 ]]; then
+    top_final=$build/sched_top/final.v
+    slice_final=$build/sched_slice/final.v
+    if [[ -f $top_final && -f $slice_final ]]; then
+        mkdir -p "$out/final"
+        sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' "$top_final" > "$out/final/sched_top.v"
+        sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' "$slice_final" > "$out/final/sched_slice.v"
+        simulate final "$out/final/sched_top.v" "$out/final/sched_slice.v" models/*.sv \
+            "$cells"/asap7sc7p5t_*_RVT_*.v
+    else
+        echo "FAIL four-state final: $top_final or $slice_final is missing"
+        failures=$((failures + 1))
+    fi
+fi
+
 exit $((failures > 0))

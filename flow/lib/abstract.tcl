@@ -27,6 +27,12 @@ read_constraints func
 rename set_driving_cell {}
 rename port_driving_cell set_driving_cell
 
+# The top balances its own registers to the mean register latency of this view's corner.
+set handle [open $views_dir/${design}_$view.latency.part w]
+puts $handle [format %.1f [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]]
+close $handle
+file rename -force $views_dir/${design}_$view.latency.part $views_dir/${design}_$view.latency
+
 # The top applies its own derates and uncertainty to the model's arcs, so neither is counted here.
 unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]

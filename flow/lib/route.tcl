@@ -1,4 +1,5 @@
 source flow/lib/database.tcl
+source flow/lib/clock_tree.tcl
 source flow/$level/clock.tcl
 
 # SETUP
@@ -31,12 +32,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
 global_connect
 estimate_parasitics -global_routing
+save_stage 5_global_route
 report_stage 5_global_route
 report_clock_tree 5_global_route
 check_legal_placement
 check_supplies
 finish_checks 5_global_route
-save_stage 5_global_route
 
 # DETAILED ROUTE
 # Route threads are pinned, so that a run repeats exactly.

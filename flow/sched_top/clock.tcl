@@ -9,12 +9,23 @@ set clock_layers M4-M7
 # H-tree to the four slice clock pins, which stand symmetric about the centre because slices 2
 # and 3 are mirrored. The top's own registers are delayed to the slices' insertion delay, taken
 # from their timing views, so that skew across the hierarchy stays within 100 ps.
-set clock_trunk_channel south
+set clock_block_instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set clock_block_pins {u_slice0/core_clk u_slice1/core_clk u_slice2/core_clk u_slice3/core_clk}
 set clock_late_macros {fakeram_32x46 fakeram_256x64}
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_segment 100.0
+set clock_trunk_height 3.0
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_corner slow
+set clock_balance_tolerance 12.0
 set clock_wire_layer M5
 set hold_margin_ps 10
 
 # The hold buffers fall under the *xp* restriction, but each gives the delay of several BUFx2.
 # The SRAM inputs need about 50 ps of hold at the fast corner, which took 4,800 BUFx2 in the slice.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The tree stage builds the slice trunk around the tree builder.
+if {[info procs attach_clock_pins] ne ""} {
+    source flow/sched_top/clock_trunk.tcl
+}

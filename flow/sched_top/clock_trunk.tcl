@@ -1,0 +1,176 @@
+source flow/lib/layout.tcl
+
+# SLICE CLOCK TRUNK
+# The tree builder would hang the slices on a macro tree and balance the top's registers to their
+# views coarsely. The slices' clock pins therefore come off the net with the SRAMs' before the tree
+# is built, and go back on a trunk of our own after it: an H-tree along the south channel, from a
+# root beside the clock port to a buffer under each slice pin. The top's tree is then delayed until
+# its registers arrive with the slices' registers.
+rename detach_clock_pins detach_macro_clock_pins
+rename attach_clock_pins attach_clock_pins_to_leaves
+
+proc detach_clock_pins {masters} {
+    set detached [detach_macro_clock_pins $masters]
+    foreach name $::clock_block_pins {
+        lassign [split $name /] instance pin
+        set iterm [[[ord::get_db_block] findInst $instance] findITerm $pin]
+        lappend detached $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+proc attach_clock_pins {detached buffers} {
+    set macro_pins {}
+    set slice_pins {}
+    foreach {iterm net} $detached {
+        if {[[$iterm getInst] getName] in $::clock_block_instances} {
+            lappend slice_pins $iterm $net
+        } else {
+            lappend macro_pins $iterm $net
+        }
+    }
+    attach_clock_pins_to_leaves $macro_pins $buffers
+    if {![llength $slice_pins]} {
+        error "no slice clock pins were taken off the tree"
+    }
+    build_slice_trunk $slice_pins
+    set ::clock_tree_built 1
+    balance_slice_trunk $::clock_balance_corner
+}
+
+proc trunk_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_trunk_buffer]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Buffers from x0 to x1 at most clock_trunk_segment apart, the last one at x1. Returns its output.
+proc trunk_run {name x0 x1 y input} {
+    set count [expr {max(1, int(ceil(abs($x1 - $x0) / $::clock_trunk_segment)))}]
+    set net $input
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+        set net [trunk_buffer ${name}_$index $x $y $net]
+    }
+    return $net
+}
+
+proc build_slice_trunk {slice_pins} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm core_clk]
+    set root_net [$port getNet]
+    set port_x [microns [[$port getBBox] xCenter]]
+    set y [expr {[microns [[$block getCoreArea] yMin]] + $::clock_trunk_height}]
+
+    set pins {}
+    foreach {iterm net} $slice_pins {
+        lappend pins [list [microns [[$iterm getBBox] xCenter]] $iterm]
+    }
+    set pins [lsort -real -index 0 $pins]
+    if {[llength $pins] != 4} {
+        error "the trunk expects four slice clock pins, found [llength $pins]"
+    }
+
+    set root [trunk_buffer clock_trunk_root $port_x $y $root_net]
+    foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+        lassign [lindex $pair 0] near_x
+        lassign [lindex $pair 1] far_x
+        set middle [expr {($near_x + $far_x) / 2}]
+        set branch [trunk_run clock_trunk_$side $port_x $middle $y $root]
+        foreach pin $pair {
+            lassign $pin pin_x iterm
+            set slice [[$iterm getInst] getName]
+            set leaf [trunk_run clock_trunk_$slice $middle $pin_x $y $branch]
+            $iterm connect $leaf
+        }
+    }
+    global_connect
+    puts "build_slice_trunk: [llength $pins] slice clock pins on the trunk"
+}
+
+# BALANCE
+# The slices' registers arrive at the trunk's latency plus the slice's own mean register latency,
+# taken from its timing view. The top's tree is delayed by buffers ahead of its root, or the trunk
+# ahead of its own root, until the two means are within half a buffer at the slow corner.
+proc slice_register_latency {corner} {
+    set file $::env(FLOW_BUILD)/sched_slice/abstract/sched_slice_$corner.latency
+    set handle [open $file]
+    set latency [string trim [read $handle]]
+    close $handle
+    return $latency
+}
+
+proc clock_arrival_at {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+proc slice_and_top_latency {corner} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set slice 0.0
+    foreach pin $::clock_block_pins {
+        set slice [expr {$slice + [clock_arrival_at $pin $corner]}]
+    }
+    set slice [expr {$slice / [llength $::clock_block_pins] + [slice_register_latency $corner]}]
+    set top [mean_clock_arrival core_clk $corner]
+    return [list $slice $top]
+}
+
+proc balance_slice_trunk {corner} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm core_clk]
+    set root_net [$port getNet]
+    set port_x [microns [[$port getBBox] xCenter]]
+    set y [expr {[microns [[$block getCoreArea] yMin]] + $::clock_trunk_height}]
+    set trunk_root [$block findInst clock_trunk_root]
+    set top_loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_root} {
+            lappend top_loads $iterm
+        }
+    }
+    set trunk_load [$trunk_root findITerm A]
+
+    for {set count 0} {$count < 40} {incr count} {
+        lassign [slice_and_top_latency $corner] slice top
+        puts [format "balance_slice_trunk: slices %.1f ps, top %.1f ps at %s" $slice $top $corner]
+        set gap [expr {$slice - $top}]
+        if {abs($gap) <= $::clock_balance_tolerance} break
+
+        # The later branch keeps its place. The earlier one takes a delay buffer at its root.
+        set master [[ord::get_db] findMaster $::clock_delay_buffer]
+        set inst [odb::dbInst_create $block $master clock_delay_$count]
+        $inst setLocation [dbu [expr {$port_x + 1.0}]] [dbu $y]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clock_delay_${count}_net]
+        $output setSigType CLOCK
+        if {$gap > 0} {
+            set loads $top_loads
+            set top_loads [list [$inst findITerm A]]
+        } else {
+            set loads [list $trunk_load]
+            set trunk_load [$inst findITerm A]
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect $root_net
+        [$inst findITerm Y] connect $output
+    }
+    global_connect
+    if {abs($gap) > $::clock_balance_tolerance} {
+        error "balance_slice_trunk: slices and top still $gap ps apart"
+    }
+}
