@@ -10,7 +10,7 @@ include scripts/targets.mk
 .PHONY: all ci ci-function ci-flow bench signoff own-checks
 
 # Every level to GDS, with the slice's views that chip integration takes.
-all: slice-gds slice-abstract top-gds
+all: handoff
 
 # CONTINUOUS INTEGRATION
 # The function checks run first and alone, so that the bench's time is not stretched by the flow.

@@ -61,12 +61,19 @@ $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb flow/lib/cts.tcl flow/lib/clo
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/4_cts.log flow/lib/cts.tcl
 
-$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/4_cts.odb flow/lib/route.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
-		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+$$($(1)_DIR)/5_global_route.stamp: $$($(1)_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/clock_tree.tcl \
+		$$(FLOW_LIB) $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
+
+$$($(1)_DIR)/5_global_route.odb: $$($(1)_DIR)/5_global_route.stamp
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_global_route.log flow/lib/global_route.tcl
+
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_global_route.odb flow/lib/detail_route.tcl $$(FLOW_LIB) \
+		$$($(1)_SETUP) flow/$(1)/clock.tcl FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
-	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route.log flow/lib/route.tcl
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route.log flow/lib/detail_route.tcl
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
 		$$($(1)_SETUP) $$($(1)_SDC) $(3) FORCE
@@ -82,11 +89,12 @@ $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR
 runs/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$($(1)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log $$($(1)_DIR)/logs/image.log flow/lib/image.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-image $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-global-route $(2)-route $(2)-final $(2)-image $(2)-clean
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place: $$($(1)_DIR)/3_place.odb
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
+$(2)-global-route: $$($(1)_DIR)/5_global_route.odb
 $(2)-route: $$($(1)_DIR)/5_route.odb
 $(2)-final: $$($(1)_DIR)/final.odb
 $(2)-image: runs/$(1)_place.png
@@ -113,6 +121,7 @@ $(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/final.odb $(sched_slice_
 
 # Each Liberty session also writes the slice's mean register latency at its corner.
 $(SLICE_ABSTRACT)/sched_slice_%.latency: $(SLICE_ABSTRACT)/sched_slice_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)
@@ -178,3 +187,39 @@ gds-selftest:
 	    fi; \
 	done; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The top's views are written as the slice's are, and the constraints of each mode from the routed level.
+TOP_ABSTRACT := $(sched_top_DIR)/abstract
+TOP_VIEWS := $(TOP_ABSTRACT)/sched_top.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/sched_top_$(corner).lib)
+HANDOFF := $(FLOW_BUILD)/handoff
+
+$(TOP_ABSTRACT)/sched_top.lef: $(sched_top_DIR)/final.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_top/func.sdc
+	@mkdir -p $(TOP_ABSTRACT)
+	$(sched_top_ENV) VIEW=lef $(OPENROAD) -log $(sched_top_DIR)/logs/abstract_lef.log flow/lib/abstract.tcl
+
+$(TOP_ABSTRACT)/sched_top_%.lib: $(sched_top_DIR)/final.odb $(sched_top_DIR)/final.spef flow/lib/abstract.tcl $(FLOW_LIB) \
+		flow/sched_top/func.sdc
+	@mkdir -p $(TOP_ABSTRACT)
+	$(sched_top_ENV) VIEW=$* $(OPENROAD) -log $(sched_top_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
+
+$(sched_slice_DIR)/final_%.sdc: $(sched_slice_DIR)/final.odb $(sched_slice_DIR)/final.spef flow/lib/constraints.tcl \
+		flow/sched_slice/%.sdc
+	$(sched_slice_ENV) MODE=$* $(OPENROAD) -log $(sched_slice_DIR)/logs/constraints_$*.log flow/lib/constraints.tcl
+
+$(sched_top_DIR)/final_%.sdc: $(sched_top_DIR)/final.odb $(sched_top_DIR)/final.spef flow/lib/constraints.tcl \
+		flow/sched_top/%.sdc
+	$(sched_top_ENV) MODE=$* $(OPENROAD) -log $(sched_top_DIR)/logs/constraints_$*.log flow/lib/constraints.tcl
+
+.PHONY: handoff
+handoff: $(sched_slice_DIR)/final.gds $(sched_top_DIR)/final.gds $(SLICE_VIEWS) $(TOP_VIEWS) \
+		$(foreach level,sched_slice sched_top,$(foreach mode,func shift,$($(level)_DIR)/final_$(mode).sdc))
+	@mkdir -p $(HANDOFF)
+	for level in sched_slice sched_top; do \
+	    dir=$(FLOW_BUILD)/$$level; \
+	    cp $$dir/final.gds $(HANDOFF)/$$level.gds; \
+	    cp $$dir/final.v $(HANDOFF)/$$level.v; \
+	    cp $$dir/final.spef $(HANDOFF)/$$level.spef; \
+	    cp $$dir/abstract/$$level.lef $$dir/abstract/$${level}_*.lib $(HANDOFF)/; \
+	    for mode in func shift; do cp $$dir/final_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; done; \
+	done

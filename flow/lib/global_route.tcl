@@ -38,10 +38,3 @@ report_clock_tree 5_global_route
 check_legal_placement
 check_supplies
 finish_checks 5_global_route
-
-# DETAILED ROUTE
-# Route threads are pinned, so that a run repeats exactly.
-set_thread_count $route_threads
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
-save_stage 5_route
