@@ -381,6 +381,21 @@ symmetric about the die's centre because slices 2 and 3 are mirrored. The
 top's own registers are delayed to match the slices' insertion delay, so that
 skew across the hierarchy stays within 100 ps.
 
+In each level the tree builder makes the register tree, with levels balanced
+across the clock gates. The SRAM clock pins are taken off the net before the
+tree is built and joined to the nearest leaf of the register tree after it,
+because the tree builder would otherwise clock them ahead of the registers on
+a macro tree of their own.
+
+At the top, the slices' clock pins are taken off as well and driven by a trunk
+of BUFx12f buffers at most 100 um apart: from a root beside the clock port to
+the middle of each slice pair, and on to a buffer under each slice pin. The
+four paths have the same length. The trunk latency plus the slice's mean
+register latency, which each slice timing view records for its corner, is
+then compared with the mean latency of the top's registers at the slow
+corner, and BUFx4 delay buffers are added ahead of the earlier branch until
+the two are within 12 ps.
+
 Timing budgets
 --------------
 

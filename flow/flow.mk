@@ -75,7 +75,14 @@ $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_global_route.odb flow/lib/detail_rout
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route.log flow/lib/detail_route.tcl
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+$$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb flow/lib/eco.tcl $$(wildcard flow/$(1)/eco.tcl) flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
+
+$$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_eco.log flow/lib/eco.tcl
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
 		$$($(1)_SETUP) $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
@@ -89,15 +96,20 @@ $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR
 runs/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$($(1)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log $$($(1)_DIR)/logs/image.log flow/lib/image.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-global-route $(2)-route $(2)-final $(2)-image $(2)-clean
+runs/$(1)_routed.png: $$($(1)_DIR)/final.odb flow/lib/image.tcl
+	$$($(1)_ENV) IMAGE_STAGE=final IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) \
+		-log $$($(1)_DIR)/logs/image_routed.log flow/lib/image.tcl
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-global-route $(2)-route $(2)-eco $(2)-final $(2)-image $(2)-clean
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place: $$($(1)_DIR)/3_place.odb
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-global-route: $$($(1)_DIR)/5_global_route.odb
 $(2)-route: $$($(1)_DIR)/5_route.odb
+$(2)-eco: $$($(1)_DIR)/5_eco.odb
 $(2)-final: $$($(1)_DIR)/final.odb
-$(2)-image: runs/$(1)_place.png
+$(2)-image: runs/$(1)_place.png runs/$(1)_routed.png
 $(2)-clean:
 	rm -rf $$($(1)_DIR)
 endef

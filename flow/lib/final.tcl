@@ -2,7 +2,7 @@ source flow/lib/database.tcl
 source flow/lib/clock_tree.tcl
 
 # FILL
-open_stage 5_route
+open_stage 5_eco
 filler_placement $fill_cells
 global_connect
 check_legal_placement

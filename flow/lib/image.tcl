@@ -7,9 +7,13 @@ set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_pla
 set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "runs/${level}_place.png"}]
 read_db $::env(BUILD_DIR)/$stage.odb
 
+# The placed picture shows cells only. The routed one keeps the signal layers above M2.
 set hidden {Nets/Power Nets/Ground Instances/Physical/* Misc/Instances/Names}
+set wire_layers [expr {$stage eq "3_place" ? {} : {M3 M4 M5 M6 M7}}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    lappend hidden Layers/$layer
+    if {$layer ni $wire_layers} {
+        lappend hidden Layers/$layer
+    }
 }
 set options {}
 foreach control $hidden {

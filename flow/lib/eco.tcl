@@ -1,0 +1,107 @@
+source flow/lib/database.tcl
+source flow/lib/clock_tree.tcl
+source flow/$level/clock.tcl
+
+# SETUP
+open_stage 5_route
+set ::clock_tree_built 1
+set_cell_restrictions
+foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells */$cell]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# EXTRACTED PARASITICS
+# The repair works from the routed wires, read back for each corner on its own.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+read_constraints func
+report_stage 5_eco_before
+
+# USEFUL SKEW
+# A level's ECO file can name registers whose clock pins go up the tree by some buffer levels,
+# for a launch that is earlier than the tree gives.
+proc move_clock_pins_up {pattern levels} {
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            if {$driver eq ""} {
+                error "move_clock_pins_up: [$net getName] has no driving cell"
+            }
+            lappend moved $net
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        lappend moved $net
+        puts "move_clock_pins_up: [$inst getName] to [$net getName]"
+    }
+    if {![llength $moved]} {
+        error "move_clock_pins_up: no register matches $pattern"
+    }
+    return [lsort -unique $moved]
+}
+
+set clock_moved_nets {}
+set clock_early_registers {}
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
+foreach {pattern levels} $clock_early_registers {
+    lappend clock_moved_nets {*}[move_clock_pins_up $pattern $levels]
+}
+
+# REPAIR
+# Every cell is noted with its master and place, so that the wires of whatever the repair and the
+# legalizer change can be taken off and routed again.
+set cells_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+unset_case_analysis [get_ports $test_ports]
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+set_case_analysis 0 [get_ports $test_ports]
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+detailed_placement
+global_connect
+
+set changed_nets {}
+foreach net $clock_moved_nets {
+    dict set changed_nets [$net getName] $net
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed_nets] nets routed again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
+save_stage 5_eco
