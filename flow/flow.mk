@@ -176,27 +176,14 @@ slice-gds: $(sched_slice_DIR)/final.gds
 top-gds: $(sched_top_DIR)/final.gds
 
 gds-selftest:
-	@mkdir -p $(GDS_CHECKS)
 	@status=0; \
 	for case in tests/cases/gds_*.def; do \
 	    name=$$(basename $$case .def); \
-	    log=$(GDS_CHECKS)/$$name.log; \
-	    out=$(GDS_CHECKS)/$$name.gds; \
-	    expected=$$(sed -n 's/^# Expected: //p' $$case); \
-	    rm -f $$out; \
-	    if $(GDS_STREAM) --def $$case --top $$name --out $$out --lef $(TECH_LEF) $(CELL_LEFS) \
-	            --gds $(filter-out %_SL_220121a.gds,$(CELL_GDS)) > $$log 2>&1; then \
-	        echo "FAIL $$case: the stream passed"; \
-	        status=1; \
-	    elif [ -z "$$expected" ] || ! grep -qE -- "^$$expected" $$log; then \
-	        echo "FAIL $$case: no line matching '$$expected' in $$log"; \
-	        status=1; \
-	    elif [ -e $$out ]; then \
-	        echo "FAIL $$case: $$out was written"; \
-	        status=1; \
-	    else \
-	        echo "PASS $$case: $$(grep -m1 -E -- "^$$expected" $$log)"; \
-	    fi; \
+	    rm -f $(GDS_CHECKS)/$$name.gds; \
+	    scripts/expect_failure.sh $$case $(GDS_CHECKS)/$$name.log \
+	        $(GDS_STREAM) --def $$case --top $$name --out $(GDS_CHECKS)/$$name.gds --lef $(TECH_LEF) $(CELL_LEFS) \
+	        --gds $(filter-out %_SL_220121a.gds,$(CELL_GDS)) || status=1; \
+	    if [ -e $(GDS_CHECKS)/$$name.gds ]; then echo "FAIL $$case: $(GDS_CHECKS)/$$name.gds was written"; status=1; fi; \
 	done; \
 	exit $$status
 

@@ -27,21 +27,11 @@ flat-timing:
 # Each case runs at the slow corner in functional mode, and must make the check fail with the
 # line named on its "# Expected:" line.
 flat-timing-selftest:
-	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for case in tests/cases/flat_timing_*.tcl; do \
-	    log=$(CHECKS_DIR)/$$(basename $$case .tcl).log; \
-	    expected=$$(sed -n 's/^# Expected: //p' $$case); \
-	    if CORNER=slow MODE=func CHECK_CASE=$$case FLAT_REPORT_DIR=$(CHECKS_DIR)/selftest \
-	            $(FLAT_TIMING) > $$log 2>&1; then \
-	        echo "FAIL $$case: the check passed"; \
-	        status=1; \
-	    elif [ -z "$$expected" ] || ! grep -qE -- "^$$expected" $$log; then \
-	        echo "FAIL $$case: no line matching '$$expected' in $$log"; \
-	        status=1; \
-	    else \
-	        echo "PASS $$case: $$(grep -m1 -E -- "^$$expected" $$log)"; \
-	    fi; \
+	    scripts/expect_failure.sh $$case $(CHECKS_DIR)/$$(basename $$case .tcl).log \
+	        env CORNER=slow MODE=func CHECK_CASE=$$case FLAT_REPORT_DIR=$(CHECKS_DIR)/selftest \
+	        $(FLAT_TIMING) || status=1; \
 	done; \
 	exit $$status
 
@@ -54,23 +44,10 @@ check-targets:
 
 # Each case names its level on a "# Level:" line.
 check-targets-selftest:
-	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for case in tests/cases/targets_*.tcl; do \
-	    log=$(CHECKS_DIR)/$$(basename $$case .tcl).log; \
 	    level=$$(sed -n 's/^# Level: //p' $$case); \
-	    expected=$$(sed -n 's/^# Expected: //p' $$case); \
-	    if [ -z "$$level" ]; then \
-	        echo "FAIL $$case: no '# Level:' line"; \
-	        status=1; \
-	    elif LEVEL=$$level CHECK_CASE=$$case $(CHECK_TARGETS) > $$log 2>&1; then \
-	        echo "FAIL $$case: the check passed"; \
-	        status=1; \
-	    elif [ -z "$$expected" ] || ! grep -qE -- "^$$expected" $$log; then \
-	        echo "FAIL $$case: no line matching '$$expected' in $$log"; \
-	        status=1; \
-	    else \
-	        echo "PASS $$case: $$(grep -m1 -E -- "^$$expected" $$log)"; \
-	    fi; \
+	    scripts/expect_failure.sh $$case $(CHECKS_DIR)/$$(basename $$case .tcl).log \
+	        env LEVEL=$$level CHECK_CASE=$$case $(CHECK_TARGETS) || status=1; \
 	done; \
 	exit $$status
