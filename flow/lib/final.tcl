@@ -2,8 +2,16 @@ source flow/lib/database.tcl
 source flow/lib/clock_tree.tcl
 
 # FILL
-open_stage 5_eco
-filler_placement $fill_cells
+open_stage 5_route
+# Fill matches the threshold implant of the cells beside it, so every threshold's fillers are offered.
+set fillers {}
+foreach cell $fill_cells {
+    regsub {_ASAP7_75t_.*$} $cell {} base
+    foreach vt [concat $vt_list $repair_vt_list] {
+        lappend fillers [cell_name $base $vt]
+    }
+}
+filler_placement $fillers
 global_connect
 check_legal_placement
 check_supplies
