@@ -21,7 +21,18 @@ check_supplies
 write_db $build_dir/final.odb.part
 write_def $build_dir/final.def.part
 # The netlist leaves out the cells without logic (fill and taps), as simulators and sta expect.
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $build_dir/final.v.part
+# They have no Liberty view, so write_verilog can't be told to drop them, and their lines go here.
+write_verilog $build_dir/final.v.raw
+set source [open $build_dir/final.v.raw]
+set netlist [open $build_dir/final.v.part w]
+while {[gets $source line] >= 0} {
+    if {![regexp {^\s*(FILLER|TAPCELL)\S*\s+\S+\s*\(\);$} $line]} {
+        puts $netlist $line
+    }
+}
+close $source
+close $netlist
+file delete $build_dir/final.v.raw
 foreach file {final.odb final.def final.v} {
     file rename -force $build_dir/$file.part $build_dir/$file
 }
