@@ -75,7 +75,10 @@ $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_global_route.odb flow/lib/detail_rout
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route.log flow/lib/detail_route.tcl
 
-$$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb flow/lib/eco.tcl $$(wildcard flow/$(1)/eco.tcl) flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+$$($(1)_DIR)/5_route.spef: $$($(1)_DIR)/5_route.odb flow/lib/extract.tcl
+	$$($(1)_ENV) STAGE=5_route $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route_extract.log flow/lib/extract.tcl
+
+$$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb $$($(1)_DIR)/5_route.spef flow/lib/eco.tcl $$(wildcard flow/$(1)/eco.tcl) flow/lib/clock_tree.tcl $$(FLOW_LIB) \
 		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 

@@ -13,9 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # EXTRACTED PARASITICS
-# The repair works from the routed wires, read back for each corner on its own.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+# The repair works from the routed wires, extracted in a session of their own and read back for
+# each corner.
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }

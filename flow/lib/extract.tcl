@@ -1,0 +1,10 @@
+source flow/lib/database.tcl
+
+# ROUTED PARASITICS
+# Extraction drops the router's patches from the session's database, so it runs in a session of
+# its own that writes only the SPEF.
+set stage $::env(STAGE)
+read_db $build_dir/$stage.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$stage.spef.part
+file rename -force $build_dir/$stage.spef.part $build_dir/$stage.spef
