@@ -1,0 +1,43 @@
+Top clock tree and routing at 1300 ps
+=====================================
+
+The top is built at 1300 ps on the views of the routed slice. Before those existed, we ran the
+top through global route on trial views written from the slice after its clock tree (with
+placement parasitics), to try the clock trunk. Figures are from the slow corner for setup and the
+fast corner for hold.
+
+Trial 1: the tree builder's own macro tree
+------------------------------------------
+
+With the slices left on the clock net, the tree builder put them on one macro tree with the
+top's 64 clock gates and balanced the top's registers against the slices' Liberty insertion
+delay. On the views of the placed slice it chained 1,011 delay buffers at the root. On the views
+of the slice after its tree, the slice pins arrived 148 ps apart and the top's registers about
+400 ps after them (latency at the clock pins, slow corner, after the stage's repair):
+
+.. code-block:: text
+
+   core_clk slow block         n=    4 min=  411.5 p10=  411.5 mean=  487.0 p90=  559.1 max=  559.1
+   core_clk slow u_regs        n=  128 min=  868.9 p10=  876.2 mean=  909.8 p90=  954.3 max= 1020.5
+   core_clk slow u_sequencer   n= 2379 min=  757.2 p10=  828.7 mean=  918.7 p90= 1011.3 max= 1019.6
+
+Trial 2: the slice trunk
+------------------------
+
+The slices now come off the clock net with the SRAMs before the tree is built, and a trunk of
+BUFx12f buffers at most 100 um apart drives them from a root beside the clock port: one run each
+way to the middle of a slice pair and on to a buffer under each slice pin, so the four paths are
+the same. The top's tree is then delayed until its mean register latency matches the trunk
+latency plus the slice's mean register latency (319 ps at the slow corner on these views):
+
+.. code-block:: text
+
+   balance_slice_trunk: slices 571.9 ps, top 416.8 ps at slow
+   ...
+   balance_slice_trunk: slices 571.9 ps, top 561.6 ps at slow
+
+Seven BUFx4 closed the gap. After the tree stage's repair the top's free registers arrived at
+559 to 719 ps (mean 604) and its gated ones at 529 to 571 ps at the slow corner. The stage met
+setup by 6.4 ps and left a hold miss of 15 ps on the period table's address pins. At global route
+the trial missed setup by 31 ps and hold by 21 ps, with no overflow. Its detailed route was
+stopped to give the slice's run the machine.
