@@ -406,6 +406,10 @@ placement at 1.25 ns must show a slow-corner WNS within 5% of the period
 (-62 ps) with scan flip-flops, clock gates, 5% OCV (10% on the SRAMs, whose
 views are typical only) and 40 ps of setup uncertainty in.
 
+The RTL is frozen for the 770 MHz revision. Later RTL changes need a reason
+from a report, a review or a failing test. The 800 MHz revision changes no RTL
+and is reached by timing ECO rounds on the routed databases.
+
 Port budgets are external delays as a share of the core period.
 
 .. list-table::

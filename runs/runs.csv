@@ -12,3 +12,8 @@ top_place_2,sched_top,placement,1250,19212,2814,,124.56,0.00,-9.08,0,,top_place.
 top_place_3,sched_top,placement,1250,19177,2816,,25.82,0.00,-8.95,0,,top_place.rst
 top_place_4,sched_top,placement,1250,19144,2813,,26.64,0.00,-9.07,0,,top_place.rst
 slice_place_5,sched_slice,placement,1250,21375,3038,47.48,1.77,0.00,-7.36,0,,slice_place.rst
+slice_cts_1,sched_slice,clock tree (clustered sinks; trial),1300,23817,3349,49.61,-128.28,-31906.67,-119.49,,,slice_route.rst
+slice_cts_2,sched_slice,clock tree (level balanced; BUFx2 hold),1300,28816,3743,52.33,5.38,0.00,0.39,,,slice_route.rst
+slice_cts_3,sched_slice,clock tree (level balanced; HB hold),1300,26472,3645,51.65,6.23,0.00,4.62,,,slice_route.rst
+slice_grt_3,sched_slice,global route (repaired),1300,27148,3735,52.26,-82.46,-4392.10,-23.69,0,,slice_route.rst
+slice_final_3,sched_slice,final (extracted; signoff FAIL),1300,27148,3735,52.26,-51.38,-1923.48,-12.77,0,2,slice_route.rst

@@ -13,41 +13,48 @@ macros.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on their designed floorplans at 1.25 ns with scan chains stitched.
-Clock trees, routing, GDS and the full `signoff run` have not been done yet,
-and the RTL is not frozen. The figures below come from the runs recorded in
-`runs/` (table in `runs/runs.csv`). Layout figures are from commit b307e84
-(RTL and flow) and bench and mutant figures from the commit that adds the activation lanes test to the `children` run, on the slow
-corner with ideal clocks.
-Figures through the SRAMs rest on their typical-only Liberty and are
-estimates.
+The design is **not signed off**. Both levels are built at 1.30 ns, the
+frozen revision's period, through clock tree, routing, fill, extraction and
+GDS (`make all`), and `signoff run` has run in full on the slice. The RTL is
+frozen (see below). Layout figures come from commit 51e230c (RTL and flow,
+slice) and TOPCOMMIT (top), on the runs recorded in `runs/` (table in
+`runs/runs.csv`). Figures through the SRAMs rest on their typical-only
+Liberty and are estimates. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Trial placement, slow corner | WNS at least -62 ps at 1.25 ns | slice +1.8 ps, top +26.6 ps | `runs/slice_place.rst` run 5, `runs/top_place.rst` run 4 |
-| Same, global-route estimate | (not a limit) | slice -118 ps, top -12.5 ps | same records |
-| Core clock at freeze | 1.30 ns, signed off | not routed yet | |
+| Core clock at freeze, slice | 1.30 ns, signed off | setup -51.4 ps (139 endpoints), hold -12.8 ps: SIGNOFF FAIL | `runs/slice_route.rst` |
+| Core clock at freeze, top | 1.30 ns, signed off | TOPSLACK | `runs/top_route.rst` |
 | Core clock after ECO | 1.25 ns, signed off | not started | |
-| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 20,272 synthesized at 256 (nearest), 21,375 placed | `runs/slice_synthesis.rst` |
-| Cells, top's own logic | about 13,000 planned | 19,144 placed | `runs/top_place.rst` |
-| Slice utilization | at most 52% | 47.5% placed | `runs/slice_place.rst` |
-| SLVT share | at most 28% (12% at freeze) | slice 1.8%, top 0.1% placed | same records |
+| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,016 synthesized, 27,148 routed | signoff `size`, `runs/slice_route.rst` |
+| Cells, top's own logic | about 13,000 planned | TOPCELLS routed | `runs/top_route.rst` |
+| Slice utilization | at most 52% | 52.26% routed (miss) | `make check-targets` |
+| SLVT share | at most 28% (12% at freeze) | slice 1.44%, TOPSLVT | same |
+| Skew across the hierarchy | within 100 ps | TOPSKEW | `make flat-timing` |
+| Port register skew, slice | 5% of the period | 114.7 ps at SS (miss) | signoff `clocks` |
+| Clock slew | 60 ps at TT | 268.9 ps behind the slice's clock gates (miss) | signoff `clocks` |
+| Static IR drop | 1.0% slice, 1.0% top | slice passes; TOPIR | signoff `ir` |
+| DRC and LVS | no marker | slice passes both; 2 router spacing markers on M4 | signoff `drc`, `lvs`, `routing` |
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
-| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` |
-| Mutants, slice | same | 27 of 30, 20 of 20 | same |
-| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 439 at most; top 7 of 448 at most and 1 of 96 on `hclk`; all 40 shift | `make scan-shift` |
-| No control output unknown after reset | four-state simulation | passes on RTL and netlists | `make four-state` |
-| Skew across the hierarchy | within 100 ps | no clock tree yet | |
-| Static IR drop | 1.0% slice, 1.0% top | not measured | |
-| Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `flow/sched_top/floorplan.tcl` |
+| Coverage | 90% of lines and branches | slice and top 100% and 100% | signoff `coverage` |
+| Mutants, slice | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
+| Mutants, top | same | passes (CI) | same |
+| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most shift on the final netlist | `make scan-shift-final` |
+| Channels | at most 12 um | TOPCHANNELS | `make check-targets` |
 
-Closed: the trial netlist at full size, both levels placed within 5% of
-1.25 ns, the testbench (12 runs), the mutants of both levels, the floorplan and scan
-target check, the four-state check and the scan shift simulation. Open: the
-compactor loop at global route, clock trees, routing,
-GDS, the full sign-off run and the RTL freeze.
+Closed: both levels built to GDS at full size; the slice's full sign-off run
+(DRC, LVS, equivalence, gate-level simulation, power and IR among the 22
+checks that pass); coverage in CI; the own checks, each with its bad inputs.
+Open: the slice's setup and hold, clock slew and port skew behind its clock
+gates, port buffers, the two router markers and its utilization; OPENTOP;
+the ECO stage, which has not run clean; the 800 MHz revision.
+
+### RTL freeze
+
+The RTL is frozen as of this commit. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
 
 ## Tools
 
@@ -62,11 +69,14 @@ project's sign-off is the installed `signoff` command, configured in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench` on both levels, the slice flow through placement with its stage checks, `signoff run --early` on each level, and the floorplan and scan target check |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through placement with its stage checks, `signoff run --early` on each level, and the floorplan and scan target check with its bad inputs |
+| `make all` | every level to GDS, and the hand-off views in `build/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make signoff` | `make all`, `signoff run` on the slice and then the top, and every own check; fails where one fails |
+| `make slice-final`, `make top-final` | one level through synthesis, floorplan, placement, clock tree, global route, detailed route and final extraction |
+| `make slice-eco` | the ECO stage on the routed slice (not yet on the way to the final database) |
 | `make bench` | the testbench runs through `signoff` |
-| `make slice-place`, `make top-place` | synthesis, floorplan and placement of a level |
-| `make check-floorplan`, `make four-state`, `make scan-shift` | the project's own checks |
-| `make check-floorplan-selftest`, `make four-state-selftest`, `make scan-shift-selftest` | each own check run on its bad inputs in `tests/cases/`, where it must fail |
+| `make scan-shift-final`, `make four-state-final`, `make flat-timing`, `make check-targets`, `make check-floorplan` | the project's own checks: scan shift through every chain, four-state reset, flat timing and skew across the hierarchy, SLVT share, utilization and channels, floorplan and scan targets |
+| `make *-selftest` | each own check on its bad inputs in `tests/cases/`, where it must fail |
 
 `build/` holds every result and is not committed.
 
