@@ -41,3 +41,50 @@ Seven BUFx4 closed the gap. After the tree stage's repair the top's free registe
 setup by 6.4 ps and left a hold miss of 15 ps on the period table's address pins. At global route
 the trial missed setup by 31 ps and hold by 21 ps, with no overflow. Its detailed route was
 stopped to give the slice's run the machine.
+
+Run 1: the top on the routed slice's views
+------------------------------------------
+
+The routed slice's views give a mean register latency of 259.9 ps at the slow corner (163.7 ps at
+fast). The trunk reached the slice pins at about 250 ps, so the top's tree took ten BUFx4 ahead of
+its root:
+
+.. code-block:: text
+
+   balance_slice_trunk: slices 537.9 ps, top 297.6 ps at slow
+   ...
+   balance_slice_trunk: slices 512.0 ps, top 512.8 ps at slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - placement
+     - 19,157
+     - 2,817
+     - +76.6
+     - 0
+     - -9.1
+   * - clock tree
+     - 21,710
+     - 3,186
+     - +5.0
+     - 0
+     - -18.4
+   * - global route, repaired
+     - 21,861
+     - 3,209
+     - -63.0
+     - -250
+     - -7.1
+
+At global route the worst paths run from the north inputs (``issue2_ready``, ``issue3_ready``)
+into the slices. Their budget counts from the top's mean register latency, which had grown to
+652 ps on global-route parasitics, while the slices' registers stayed near 510 ps: the tree is
+balanced on placement parasitics, and the top's long clock wires grow more than the trunk when
+routed. Balancing again after global route is the next step.
