@@ -17,3 +17,7 @@ slice_cts_2,sched_slice,clock tree (level balanced; BUFx2 hold),1300,28816,3743,
 slice_cts_3,sched_slice,clock tree (level balanced; HB hold),1300,26472,3645,51.65,6.23,0.00,4.62,,,slice_route.rst
 slice_grt_3,sched_slice,global route (repaired),1300,27148,3735,52.26,-82.46,-4392.10,-23.69,0,,slice_route.rst
 slice_final_3,sched_slice,final (extracted; signoff FAIL),1300,27148,3735,52.26,-51.38,-1923.48,-12.77,0,2,slice_route.rst
+top_place_5,sched_top,placement,1300,19157,2817,,76.64,0.00,-9.07,,,top_route.rst
+top_cts_5,sched_top,clock tree (slice trunk),1300,21710,3186,,5.01,0.00,-18.38,,,top_route.rst
+top_grt_5,sched_top,global route (repaired),1300,21861,3209,,-62.99,-250.19,-7.07,0,,top_route.rst
+top_final_5,sched_top,final (extracted),1300,21861,3209,,-8.09,-14.37,-26.71,0,0,top_route.rst

@@ -54,3 +54,30 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside reset pins, each into its own reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst*", "hprot*", "htrans[0]"]
+reason = "the slave ignores hburst and hprot, and serves NONSEQ and SEQ alike, so only htrans[1] is read (interface specification, AHB-Lite slave)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.ack", "u_ahb_bridge.armed", "u_ahb_bridge.request"]
+reason = "request and acknowledge toggles and the core side's armed flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2", "u_hclk_rst_sync.stage2"]
+reason = "each domain's reset state, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_addr_high", "u_ahb_bridge.held_addr"]
+to = ["u_ahb_bridge.req_write", "u_ahb_bridge.req_wdata", "u_ahb_bridge.req_addr_high", "u_ahb_bridge.req_addr"]
+reason = "request payload, held while the request is outstanding and taken by the core side after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.done_error", "u_ahb_bridge.done_rdata"]
+to = ["u_ahb_bridge.hrdata", "u_ahb_bridge.hreadyout", "u_ahb_bridge.hresp", "u_ahb_bridge.state"]
+reason = "response, held by the core side and taken on the hclk side after the synchronized acknowledge toggle"

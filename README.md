@@ -9,7 +9,7 @@ cone blocks each) with the top's own logic (`sched_top`: edge sequencer,
 activation router, AHB-Lite slave and trace log) in the middle, and 30 SRAM
 macros.
 
-![Placed top level: slices 0 to 3 and the top's region in the middle](runs/sched_top_place.png)
+![Routed top level: slices 0 to 3 and the top's region in the middle](runs/sched_top_routed.png)
 
 ## Status
 
