@@ -88,3 +88,47 @@ into the slices. Their budget counts from the top's mean register latency, which
 652 ps on global-route parasitics, while the slices' registers stayed near 510 ps: the tree is
 balanced on placement parasitics, and the top's long clock wires grow more than the trunk when
 routed. Balancing again after global route is the next step.
+
+Run 1: detailed route, final database and sign-off
+--------------------------------------------------
+
+Detailed routing converged to no violation in about 50 minutes on 8 threads. With extracted
+parasitics the top misses setup by 8.1 ps (TNS -14.4 ps) and hold by 26.7 ps, at 21,861 cells
+(3,209 um2). The worst hold paths run from slice 3's ``act_out`` pins into the router register,
+because the top's registers are balanced to the slices at the slow corner only.
+
+``signoff run signoff/sched_top.toml`` on this database (flow at commit 51e230c) took 18 minutes and
+ended SIGNOFF FAIL with 20 checks passed, among them DRC, LVS, routing, equivalence, RTL
+matching, placement, grid, power, bench, coverage and mutants (29 of 30, 20 of 20). It failed:
+
+- slack: setup -13.2 ps at SS (5 endpoints, ``issue3_ready`` into slice 3), hold -26.7 ps at FF
+  (14 endpoints).
+- clocks: 265.3 ps of clock slew at TT on 92 pins, worst at the router's ``act_in_group``
+  registers, and two port registers 108.9 ps from the mean.
+- electrical: 99 slew misses at SS on the router's long activation nets.
+- ir: 2.34 % on VDD and 2.10 % on VSS at the period-table SRAM, against 1 %.
+- gatesim: every run stops on the picker's pending/done assertion in the slices' RTL, which
+  checks whenever ``rst_n`` is high, and from a random start the top's reset pipeline can
+  hold it high before it has reset the slices.
+- structure and crossings: the AHB inputs that the slave ignores and the bridge's crossings
+  were not listed. With the entries now in the configuration both pass in a run of those two.
+- levels: the slice's own run fails.
+- record: no recorded figures yet.
+
+Flat timing across the hierarchy
+--------------------------------
+
+``make flat-timing`` reads both final netlists and SPEFs, one corner and mode a session. In
+functional mode it misses setup by 337.3 ps (436 endpoints) and hold by 43.6 ps (86 endpoints),
+and the core clock spreads over 215.0 ps at slow and 163.2 ps at fast, against 100 ps:
+
+.. code-block:: text
+
+   FAIL clock spread slow func: 215.0 ps over 17490 clock pins (top 3134, u_slice0 3589, ...),
+        earliest 455.8 ps at u_slice3/u_holding/held_vector[110]$_SDFF_PN0_/CLK,
+        latest 670.8 ps at u_router/act_in_group[57]$_DFF_P_/CLK, at most 100 ps
+
+The worst setup path runs from a router register at 649 ps into slice 3's ``act_in`` register
+at 436 ps. The top's tree, balanced to 513 ps on placement parasitics, arrives near 650 ps once
+routed, while the slices' registers stay near 510 ps. Balancing on routed parasitics (in the ECO
+stage) is the next fix. Shift mode meets setup by 834 ps at slow.

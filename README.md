@@ -35,7 +35,7 @@ figure and cause.
 | Port register skew, slice | 5% of the period | 114.7 ps at SS (miss) | signoff `clocks` |
 | Clock slew | 60 ps at TT | 268.9 ps behind the slice's clock gates (miss) | signoff `clocks` |
 | Static IR drop | 1.0% slice, 1.0% top | slice passes; top 2.34% (miss) | signoff `ir` |
-| DRC and LVS | no marker | slice passes both; 2 router spacing markers on M4 | signoff `drc`, `lvs`, `routing` |
+| DRC and LVS | no marker | both levels pass both; the slice's router leaves 2 spacing markers on M4 (miss) | signoff `drc`, `lvs`, `routing` |
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
 | Coverage | 90% of lines and branches | slice and top 100% and 100% | signoff `coverage` |
@@ -47,8 +47,8 @@ figure and cause.
 
 Closed: both levels built to GDS at full size; a full sign-off run on each
 (on the slice 22 checks pass, DRC, LVS, equivalence, gate-level simulation,
-power and IR among them; on the top routing, LVS, equivalence and RTL
-matching among others, and structure and crossings in a run of those two
+power and IR among them; on the top 20, DRC, LVS, routing, equivalence,
+RTL matching and mutants among them, and structure and crossings in a run of those two
 after their entries were added); coverage in CI; the own checks, each with its bad inputs.
 Open: the slice's setup and hold, clock slew and port skew behind its clock
 gates, port buffers, the two router markers and its utilization; the top's setup and hold, clock slew and port skew, its IR drop at the period-table SRAM and its gate-level runs (the picker's assertion fires from a random start); timing and skew across the hierarchy;
