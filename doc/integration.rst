@@ -25,9 +25,11 @@ Views
    * - netlist
      - ``sched_top.v`` and ``sched_slice.v`` (with scan)
    * - parasitics
-     - ``sched_top_{slow,fast}.spef``
+     - ``sched_top.spef`` and ``sched_slice.spef`` (the kit has one set of
+       extraction rules for every corner)
    * - constraints
-     - ``sched_top_func.sdc`` and ``sched_top_shift.sdc``
+     - ``sched_top_func.sdc`` and ``sched_top_shift.sdc``, and the same for the
+       slice, written on the routed level with the port budgets resolved
 
 Each view is written from the routed database of its level, and each timing
 view in an OpenROAD session of its own corner.
@@ -49,8 +51,9 @@ Clocks and resets
 -----------------
 
 * ``core_clk`` runs at 770 MHz in the first stepping and 800 MHz in the next.
-  The block's insertion delay is given by its timing view; skew inside the
-  block is within 100 ps.
+  The block's insertion delay is given by its timing view. The target for
+  skew inside the block is 100 ps, which the first routed revision does not
+  meet yet (see the README).
 * ``hclk`` runs at 400 MHz and is asynchronous to ``core_clk``. No phase
   relation is assumed.
 * ``core_rst_n`` and ``hresetn`` are asynchronous. Hold each low for its
