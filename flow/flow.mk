@@ -85,7 +85,18 @@ $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb $$($(1)_DIR)/5_route.spef flo
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_eco.log flow/lib/eco.tcl
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+# The last hold repair reads the ECO stage's own routed wires, extracted in a session of their own.
+$$($(1)_DIR)/5_eco.spef: $$($(1)_DIR)/5_eco.odb flow/lib/extract.tcl
+	$$($(1)_ENV) STAGE=5_eco $$(OPENROAD) -log $$($(1)_DIR)/logs/5_eco_extract.log flow/lib/extract.tcl
+
+$$($(1)_DIR)/5_hold.stamp: $$($(1)_DIR)/5_eco.odb $$($(1)_DIR)/5_eco.spef flow/lib/hold_fix.tcl flow/lib/clock_tree.tcl \
+		$$(FLOW_LIB) $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
+
+$$($(1)_DIR)/5_hold.odb: $$($(1)_DIR)/5_hold.stamp
+	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_hold.log flow/lib/hold_fix.tcl
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_hold.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
 		$$($(1)_SETUP) $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
@@ -103,7 +114,7 @@ runs/$(1)_routed.png: $$($(1)_DIR)/final.odb flow/lib/image.tcl
 	$$($(1)_ENV) IMAGE_STAGE=final IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) \
 		-log $$($(1)_DIR)/logs/image_routed.log flow/lib/image.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-global-route $(2)-route $(2)-eco $(2)-final $(2)-image $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-global-route $(2)-route $(2)-eco $(2)-hold $(2)-final $(2)-image $(2)-clean
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place: $$($(1)_DIR)/3_place.odb
@@ -111,6 +122,7 @@ $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-global-route: $$($(1)_DIR)/5_global_route.odb
 $(2)-route: $$($(1)_DIR)/5_route.odb
 $(2)-eco: $$($(1)_DIR)/5_eco.odb
+$(2)-hold: $$($(1)_DIR)/5_hold.odb
 $(2)-final: $$($(1)_DIR)/final.odb
 $(2)-image: runs/$(1)_place.png runs/$(1)_routed.png
 $(2)-clean:

@@ -531,3 +531,15 @@ The detour is the router's at the SRAM's pin edge, where the hold buffers and re
 its fix belongs to the ECO's placement of those buffers or to a route of these nets alone. The
 miss stands in signoff/pending. The rerun also renewed runs/signoff.csv (record) from this
 database.
+
+A third attempt tested whether the detour comes from the ECO route's order, in which these nets
+were routed again with 2,552 others. On a copy of the ECO stage's database, the wires of the five
+nets behind the 16 pins (``u_mask_acc/net771``, ``net879``, ``net899``, ``mask_wdata[223]`` and
+``mask_wdata[219]``) were taken off and routed again alone (incremental global route, then
+detailed route at four threads: 50 minutes, no marker left). They came out at 213.9, 186.5, 126.3,
+243.1 and 233.1 um, as long as before, and the same 14 slew and 2 capacitance pins stayed over
+their limits on the extracted copy (``load_slew185/A`` 965 ps). The detour is therefore set by the
+wires already in the channel between the two mask SRAMs, where both SRAMs' write-data nets and
+their repeaters meet, and not by the ECO route's order. Its fix is in the floorplan or placement
+of that channel (its width, or the repeaters' rows), which takes a new slice run from the
+floorplan and a new top run on its views; it is left for that run.
