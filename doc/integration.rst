@@ -58,8 +58,8 @@ Placement
 * The block uses M1 to M7. Its supply pins are its M7 straps (0.288 um wide
   at a 5.4 um pitch), which must be joined from M8 and M9 above. With ideal
   supplies on those straps, the block's own static drop in the frozen
-  revision's fourth routed run was 0.64 % on its worst rail, against a 1.0 %
-  share of the 2 % limit. The 800 MHz rounds leave the grid as it is.
+  revision's fifth routed run of the top was 0.64 % on its worst rail, as in
+  the fourth, against a 1.0 % share of the 2 % limit. The 800 MHz rounds leave the grid as it is.
 
 Clocks and resets
 -----------------

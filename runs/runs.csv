@@ -58,3 +58,11 @@ top_eco_8,sched_top,ECO repaired (15 ps hold margin),1300,24226,3420,79.81,4.23,
 top_final_8,sched_top,final (extracted; run 3 slice views),1300,24226,3420,79.81,3.85,0.00,7.27,0,0,top_route.rst
 top_eco_8b,sched_top,ECO repaired again (slice run 4 views; 15 ps hold margin),1300,24363,3434,79.83,7.71,0.00,15.00,,,top_route.rst
 top_final_8b,sched_top,final (extracted; slice run 4 views),1300,24363,3434,79.83,9.01,0.00,6.99,0,0,top_route.rst
+top_place_9,sched_top,placement (run 5 by make; slice run 4 views),1300,21336,3020,79.31,29.64,0.00,-6.45,,,top_route.rst
+top_cts_9,sched_top,clock tree (balance at slow to +18.2 ps),1300,23312,3325,79.69,4.09,0.00,6.64,,,top_route.rst
+top_grt_9,sched_top,global route (repaired),1300,23687,3367,79.75,9.59,0.00,10.01,0,,top_route.rst
+top_route_9,sched_top,detailed route (extracted),1300,23687,3367,79.75,-16.37,-63.14,6.83,0,0,top_route.rst
+top_eco_9,sched_top,ECO repaired (15 ps hold margin),1300,24143,3413,79.80,24.47,0.00,15.01,,,top_route.rst
+top_eco_9x,sched_top,ECO extracted (split net's stale parasitics: hold -3.9),1300,24143,3413,79.80,26.79,0.00,-3.93,0,0,top_route.rst
+top_hold_9,sched_top,last hold repair (8 ps margin; 1 buffer),1300,24144,3413,79.80,26.79,0.00,13.91,,0,top_route.rst
+top_final_9,sched_top,final (extracted),1300,24144,3413,79.80,29.05,0.00,14.01,0,0,top_route.rst

@@ -611,3 +611,150 @@ gates, clocked about 160 ps before the flat design's mean arrival, and registers
 and with a hold budget of 0 ps on the input there is no delay that serves both. A hold budget on
 these inputs (the processor array's clock-to-output) in the interface specification, or the
 enables taken from a register, would settle it.
+
+Run 5: the top by make on the slice's run 4 views, and the last hold repair
+----------------------------------------------------------------------------
+
+Run 4 was built stage by stage outside make, so its stamps did not match the committed flow. Run
+5 is the same flow run by ``make top-final`` from synthesis (commit 2315768), now on the slice's
+run 4 views from the floorplan on. The balance put four BUFx4 ahead of the top's tree, not three,
+and left the slices 18.2 ps after the top's registers at slow on placement parasitics (run 4:
+35.0 ps on run 3's views):
+
+.. code-block:: text
+
+   balance_slice_trunk: slices 523.0 ps, top 504.8 ps at slow
+   balance_slice_trunk: slices 335.1 ps, top 315.1 ps at fast
+   balance_slice_trunk: slices 18.2 ps after the top at slow, 4 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - placement
+     - 21,336
+     - 79.31 %
+     - +29.6
+     - 0
+     - -6.5
+   * - clock tree
+     - 23,312
+     - 79.69 %
+     - +4.1
+     - 0
+     - +6.6
+   * - global route, repaired
+     - 23,687
+     - 79.75 %
+     - +9.6
+     - 0
+     - +10.0
+   * - detailed route, extracted
+     - 23,687
+     - 79.75 %
+     - -16.4
+     - -63.1
+     - +6.8
+   * - ECO, repaired
+     - 24,143
+     - 79.80 %
+     - +24.5
+     - 0
+     - +15.0
+   * - ECO, extracted (last hold repair's input)
+     - 24,143
+     - 79.80 %
+     - +26.8
+     - 0
+     - -3.9
+   * - last hold repair
+     - 24,144
+     - 79.80 %
+     - +26.8
+     - 0
+     - +13.9
+   * - final, extracted
+     - 24,144
+     - 79.80 %
+     - +29.1
+     - 0
+     - +14.0
+
+Utilization is of the top's own region. Detailed routing and the ECO route (800 cells changed,
+3,188 nets routed again) ended with no marker.
+
+The first final database of this run read hold -3.9 ps at FF, and ``signoff run`` on it failed
+slack on one endpoint in both modes at all three corners (worst -5.3 ps at TT): the scan input of
+``u_sequencer/g_root[0].high_word[2]`` from ``u_sequencer/current_time[13]``. Every other check
+but levels passed. The two registers' clock arrivals were the same before and after the ECO
+stage (295.4 and 343.1 ps at fast), but the launching register's output went from 54.1 ps to
+28.1 ps: the ECO stage's repair_design put the register's functional loads behind a new buffer
+(``load_slew3468``), and the net that stayed on the register, now holding the scan input alone,
+kept its name and so its extracted parasitics from before, 19.6 fF against the 1.3 fF it has once
+routed. The ECO's hold repair therefore saw the path 27 ps from a miss and left it.
+
+The flow now has a stage for this after the ECO stage (``make top-hold``): the ECO stage's
+database is extracted in a session of its own, hold alone is repaired on those wires to an 8 ps
+margin with setup kept and the clock tree untouched, and only where a cell changed are the nets
+routed again. On the top it inserted one hold buffer and routed 1,609 nets again (the changed
+nets and the kept nets on M2 pin shapes across a gcell line, as in the ECO stage; 28 minutes,
+no marker). On the slice it found nothing under the margin and passed the ECO stage's database
+on unchanged, so the slice's final database came out byte for byte as run 4's.
+
+``signoff run signoff/sched_top.toml`` on the final database passed 29 checks, slack among them
+(setup +26.3 ps at SS, hold +14.0 ps at FF, +21.5 ps at TT, in both modes), electrical, clocks,
+DRC, LVS, routing, IR, power, equivalence, mutants and gate-level simulation, and ended SIGNOFF
+OPEN on levels alone, since the slice's own run is OPEN (electrical).
+
+Flat timing, run 5
+------------------
+
+``make flat-timing`` on the final databases of slice run 4 and top run 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 4, second top ECO
+     - Run 5, before the last hold repair
+     - Run 5, final
+   * - setup, slow, functional
+     - -80.2 ps (82 endpoints)
+     - +10.1 ps
+     - +10.1 ps
+   * - hold, fast, functional
+     - +7.0 ps
+     - -5.1 ps (4 endpoints)
+     - -6.8 ps (4 endpoints)
+   * - clock spread, slow
+     - 131.0 ps
+     - 101.4 ps
+     - 101.5 ps
+   * - clock spread, fast
+     - 106.0 ps
+     - 78.2 ps
+     - 78.2 ps
+   * - shift mode, hold at fast
+     - +7.0 ps
+     - -5.1 ps (3 endpoints)
+     - -6.8 ps (4 endpoints)
+
+The balance's smaller gap (18.2 ps against 35.0 ps) took 30 ps off the spread at slow, which now
+misses the 100 ps limit by 1.5 ps (earliest a slice 0 register at 491.9 ps, latest a gated
+accumulator register of slice 2 at 593.4 ps), and passes at fast. The top's registers are now
+clocked later against the slices', so the top put no hold buffers on ``issue{k}_ready`` this
+time, and flat setup passes.
+
+The flat hold misses are the four paths from slice 1's ``act_out_group[0..3]`` registers into the
+router's ``act_in_group`` registers, the shortest of their kind, since slice 1 abuts the top's
+region. The top, timed with the slice's fast view, reads the worst of them at +19.2 ps, while flat
+timing reads -6.8 ps: the view gives the launch 25 ps later than the flat netlist does. The views
+are written one corner a session, without the ports' driving cells (checked: the view script's
+stand-in for ``set_driving_cell`` is the one the constraints call), so the cause of that 25 ps is
+not yet found. Raising the last hold repair's margin to 30 ps at the top, as a probe on the ECO
+database, put in 484 hold buffers and took setup from +26.8 to +11.4 ps, and was not used.

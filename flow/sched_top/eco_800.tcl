@@ -6,7 +6,8 @@ set eco_hold_margin_ps 10
 set eco_slew_margin 20
 # The top has no utilization target of its own.
 set eco_max_utilization 100
-set eco_route_threads 4
+# The top's round routes on eight threads, the slice's on four, each pinned so that a round repeats.
+set eco_route_threads 8
 set eco_input_budgets {}
 
 # The slices are timed by the views written from the slice's own round. Its LEF is the frozen one.
