@@ -93,8 +93,11 @@ $$($(1)_DIR)/5_hold.stamp: $$($(1)_DIR)/5_eco.odb $$($(1)_DIR)/5_eco.spef flow/l
 		$$(FLOW_LIB) $$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
+# Where the stage changes nothing, its database is a copy that keeps the ECO stage's file date, so
+# it is touched to count as newer than its stamp.
 $$($(1)_DIR)/5_hold.odb: $$($(1)_DIR)/5_hold.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_hold.log flow/lib/hold_fix.tcl
+	@touch $$@
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_hold.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
 		$$($(1)_SETUP) $$($(1)_SDC) $(3) FORCE
