@@ -12,6 +12,19 @@ sched_slice,setup_slack_ns,0.004619
 sched_slice,synth_cells,22012
 sched_slice,timed_endpoints,16566
 sched_slice,wire_length_um,280497
+sched_slice_800,bench_cycles,14507
+sched_slice_800,cell_area_um2,3672.98
+sched_slice_800,core_area_um2,14563.2
+sched_slice_800,die_area_um2,14860.4
+sched_slice_800,excepted_endpoints,0
+sched_slice_800,exceptions,4
+sched_slice_800,hold_slack_ns,0.010586
+sched_slice_800,period_ns,1.25
+sched_slice_800,power_mw,34.0924
+sched_slice_800,setup_slack_ns,0.016075
+sched_slice_800,synth_cells,22012
+sched_slice_800,timed_endpoints,16566
+sched_slice_800,wire_length_um,280300
 sched_top,bench_group_rate,1
 sched_top,bench_workload_end_ns,64920
 sched_top,bench_workload_start_ns,45452
@@ -28,3 +41,19 @@ sched_top,setup_slack_ns,0.005737
 sched_top,synth_cells,18099
 sched_top,timed_endpoints,16808
 sched_top,wire_length_um,327982
+sched_top_800,bench_group_rate,1
+sched_top_800,bench_workload_end_ns,63302
+sched_top_800,bench_workload_start_ns,43597
+sched_top_800,cell_area_um2,3413.15
+sched_top_800,core_area_um2,79890.7
+sched_top_800,die_area_um2,80978.2
+sched_top_800,excepted_endpoints,562
+sched_top_800,exceptions,16
+sched_top_800,hold_slack_ns,0.013285
+sched_top_800,max_delays_ns,1.25
+sched_top_800,period_ns,1.25
+sched_top_800,power_mw,150.394
+sched_top_800,setup_slack_ns,0.019571
+sched_top_800,synth_cells,18099
+sched_top_800,timed_endpoints,16808
+sched_top_800,wire_length_um,327688

@@ -1,0 +1,138 @@
+800 MHz revision: timing rounds at 1250 ps
+==========================================
+
+The 800 MHz revision is reached from the frozen revision's final databases by timing rounds
+(``make eco800``): each round is ``flow/lib/eco_round.tcl`` on one level's routed, filled and
+extracted database, with the level's settings in ``flow/LEVEL/eco_800.tcl``. A round repairs slew
+and capacitance, then setup by sizing and threshold swaps alone, then hold with buffers, keeps
+every cell and net of the clock tree untouched, legalizes only new and resized cells, and routes
+again only the nets of changed cells (with the kept nets on M2 pin shapes across a gcell line and
+the nets the frozen route marked, as in the frozen flow's ECO stage). ``flow/lib/eco_final.tcl``
+then fills and extracts it as the frozen flow's final stage does. The slice's round is judged on
+the slice's own budgets, and the top's round reads the views written from the slice's round at
+all four slices. ``scripts/eco_count.tcl`` (``make eco800-count``) counts the touched instances
+against the frozen database and fails a round over 4 % of a level's instances.
+
+Figures are at the slow corner for setup and the fast corner for hold, on extracted parasitics
+(the flow's multi-corner session; the sign-off figures below are ``signoff run``'s). Leakage is
+OpenSTA's ``report_power -corner slow`` on the final database with the slow Liberty (standard
+cells; the SRAMs' typical-only view adds 0.90 mW at each level's slice and is left out).
+
+Round 1 of the slice (on slice run 4)
+-------------------------------------
+
+Started from the slice's run 4 final database (the frozen revision's), whose setup at 1250 ps
+is -45.4 ps, all of it the closed-select registers into the mask accumulator's buffer
+(``u_mask_acc/closed_select[1]`` to ``u_mask_acc/buffer_bits[5]``). The round's settings: setup
+margin 20 ps, hold margin 10 ps, slew margin 20 %, utilization at most 52 %, four routing
+threads, and ``issue_ready`` repaired against a 51.2 % input budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (frozen)
+     - After the round
+   * - WNS, slow (ps)
+     - -45.4
+     - +16.1 (sign-off +16.1)
+   * - TNS, slow (ps)
+     - -1,816.6
+     - 0
+   * - hold WNS, fast (ps)
+     - +10.5
+     - +10.3 (sign-off +10.6)
+   * - cells touched
+     - 
+     - 58 of 26,611 (0.22 %): 3 added, 0 removed, 55 resized (33 of them threshold swaps), 0 moved
+   * - nets routed again
+     - 
+     - 1,909: 138 of the changed cells, and the kept nets on M2 pin shapes and marked nets
+   * - cell area (um2)
+     - 3,672.18
+     - 3,672.98
+   * - utilization
+     - 51.84 %
+     - 51.84 %
+   * - SLVT share
+     - 1.10 %
+     - 1.22 %
+   * - leakage at SS, standard cells (uW)
+     - 217.7
+     - 219.8
+   * - slew and capacitance misses (flow's count)
+     - 14 and 2
+     - 6 and 0
+
+Its worst path after the round is still the closed-select family, at +16.1 ps. The detailed
+route took 70 minutes at four threads (no marker left). ``signoff run
+signoff/sched_slice_800.toml`` passed slack at all three corners in both modes (setup +16.1 ps at
+SS, hold +10.6 ps at FF), frozen (ports, logic, clock tree, pins, pin order and outline kept),
+equivalence, clocks, IR and power, and failed electrical on 6 pins (worst
+``u_mask_acc/hold985/A``, 476 ps at SS): the same mask SRAM write-data nets as the frozen
+revision's, whose slew the round's repair_design took from 970 ps down by resizing their drivers,
+but whose routes it can't shorten.
+
+Round 1 of the top (on top run 5, with the slice's round 1 views)
+-----------------------------------------------------------------
+
+Started from the top's run 5 final database, timed with the views written from the slice's round
+1 (each corner in a session of its own; the slice's LEF came out byte for byte as the frozen
+one). At 1250 ps the frozen top misses setup by 16.4 ps, worst from ``u_slice3/draining`` through
+the register block into ``u_sequencer/current_time[16]``. Settings: setup margin 20 ps, hold
+margin 10 ps, slew margin 20 %, no utilization bound of its own, eight routing threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (frozen)
+     - After the round
+   * - WNS, slow (ps)
+     - -16.4
+     - +19.6 (sign-off +19.6)
+   * - TNS, slow (ps)
+     - -174.7
+     - 0
+   * - hold WNS, fast (ps)
+     - +14.0
+     - +13.3 (sign-off +13.3)
+   * - cells touched
+     - 
+     - 10 of 24,144 (0.04 %): 0 added, 0 removed, 10 resized (8 of them threshold swaps), 0 moved
+   * - nets routed again
+     - 
+     - 1,636: 29 of the changed cells, and the kept nets on M2 pin shapes and marked nets
+   * - cell area (um2)
+     - 3,413.12
+     - 3,413.15
+   * - utilization of the top's region
+     - 79.80 %
+     - 79.80 %
+   * - SLVT share (top; chip)
+     - 0.60 %; 1.01 %
+     - 0.63 %; 1.11 %
+   * - leakage at SS, the top's own standard cells (uW)
+     - 184.7
+     - 185.0
+
+The detailed route took 28 minutes at eight threads and left no marker. ``make eco800-count``
+passes on both levels (0.22 % and 0.04 % of instances touched, slice utilization 51.84 %, SLVT
+1.22 % in the slice and 1.11 % over the chip).
+
+``signoff run signoff/sched_top_800.toml`` on the round's database passed slack at all three
+corners in both modes (setup +19.6 ps at SS, hold +13.3 ps at FF, +21.3 ps at TT), frozen,
+equivalence, clocks (skew 29.1 ps, clock slew 44.9 ps), IR (0.66 %), DRC, LVS and gate-level
+simulation, and leaves levels open, since the slice's round ends OPEN. Its first run read the
+slice's report while the slice's run was being made again (levels failed). Its second, started by
+hand without ``YOSYS_MAX_THREADS=1`` (which make sets), failed mutants because the run with no
+mutant on failed the bench's register test on Yosys's reading of the RTL (a read returned 0),
+the Yosys thread-pool fault that the Makefile's setting is there for. The third run, with the setting, passed 30 checks, mutants among them, and ended
+SIGNOFF OPEN on levels alone. The figures in runs/signoff.csv were recorded from the second run,
+whose timing, power and size figures the third repeats.
+
+Flat timing of the revision (``make own-checks-800``) passes setup at 1250 ps by 0.1 ps and
+misses the same two items as the frozen revision: the spread at slow (101.4 ps; 77.7 ps at fast)
+and hold at fast (-5.5 ps on 3 of slice 1's ``act_out_group`` paths into the router). Scan shift
+on the round's netlists, four-state, SLVT, utilization, channels and the touched-instance count
+pass.

@@ -13,77 +13,74 @@ macros.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at 1.30 ns, the
-frozen revision's period, through clock tree, routing, the post-route ECO
-stage, fill, extraction and GDS, and `signoff run` has run in full on both.
-The RTL is frozen (see below). The figures below come from the fourth run of
-each level, recorded in `runs/` (table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). The slice's run was made by `make` with the flow of
-commit a73f57b. The top's run used the same flow, run stage by stage on the
-slice's run 3 views while the slice's run 4 routed. Its ECO and final stages
-were then run again on the slice's run 4 views, and its sign-off, flat
-timing and GDS read the slice's run 4 views and layout. Figures through the
-SRAMs rest on their typical-only Liberty and are estimates. Every miss
-stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 is not marked. Both levels
+are built at 1.30 ns, the frozen revision's period, through clock tree,
+routing, the post-route ECO stage, the last hold repair, fill, extraction
+and GDS, and `signoff run` has run in full on both. The RTL is frozen (see
+below). The figures below come from the slice's run 4 and the top's run 5,
+recorded in `runs/` (table in `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`, recorded from the slice's run 4, the top's run 4 and
+the 800 MHz revision's round 1).
+Both runs were made by `make`: the slice's with the flow of commit a73f57b,
+the top's on the slice's run 4 views with the flow of commit 2315768
+through its ECO stage and of commit 14b5895 from the last hold repair on.
+The slice's final database is the same file under both flows, since the
+last hold repair found nothing to do there. The 800 MHz revision's round 1
+ran by `make eco800` with the flow of commit c1f685b on these final
+databases (`runs/eco800.rst`). Figures through the SRAMs rest on
+their typical-only Liberty and are estimates. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at freeze, slice | 1.30 ns, signed off | setup +4.6 ps, hold +10.5 ps (+16.2 ps at TT): SIGNOFF OPEN, 28 checks pass and electrical (14 slew and 2 capacitance pins) is the only miss | `runs/slice_route.rst`, run 4 |
-| Core clock at freeze, top | 1.30 ns, signed off | setup +5.7 ps, hold +7.0 ps after its ECO stage ran again on the slice's run 4 views (before it: hold -32.3 ps at FF on slice-feeding inputs); not signed off while the slice is not | `runs/top_route.rst`, run 4 |
-| Core clock after ECO | 1.25 ns, signed off | not signed off. Trial rounds on run 2's databases only: slice setup -55.3 to +19.6 ps, 1.17 % of cells touched; top -47.0 ps with 4.72 % touched (over 4 %). No round on run 4 | `make eco800` |
+| Core clock at freeze, top | 1.30 ns, signed off | setup +26.3 ps, hold +14.0 ps (+21.5 ps at TT): SIGNOFF OPEN, 29 checks pass and levels is the only open item, since the slice is not signed off | `runs/top_route.rst`, run 5 |
+| Core clock after ECO | 1.25 ns, signed off | not signed off. Round 1 on the frozen databases above: slice setup -45.4 to +16.1 ps, hold +10.6 ps, SIGNOFF OPEN with 29 checks passing and electrical (6 slew pins on the same mask SRAM nets) open; top setup -16.4 to +19.6 ps, hold +13.3 ps, SIGNOFF OPEN with 30 checks passing and levels the only item left; 0.22 % and 0.04 % of instances touched; flat setup +0.1 ps, spread 101.4 ps at slow, flat hold -5.5 ps on 3 endpoints | `runs/eco800.rst` |
 | Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,611 routed | signoff `size`, `runs/slice_route.rst` |
-| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,226 routed | `doc/plan.rst`, `runs/top_route.rst` |
+| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,144 routed | `doc/plan.rst`, `runs/top_route.rst` |
 | Slice utilization | at most 52% | 51.84% routed | `make check-targets` |
-| SLVT share | at most 28% (12% at freeze) | slice 1.10%, top 0.65%, chip 1.02% | same |
-| Skew across the hierarchy | within 100 ps | 131.0 ps at slow (miss), 106.0 ps at fast (miss), over 17,490 clock pins; flat setup -80.2 ps (miss), hold +7.0 ps (run 3: 170.5 ps, 124.3 ps, -55.8 ps, -2.1 ps) | `make flat-timing` |
+| SLVT share | at most 28% (12% at freeze) | slice 1.10%, top 0.60%, chip 1.01% | same |
+| Skew across the hierarchy | within 100 ps | 101.5 ps at slow (miss by 1.5 ps), 78.2 ps at fast, over 17,490 clock pins; flat setup +10.1 ps, flat hold -6.8 ps at fast on 4 endpoints (miss) | `make flat-timing` |
 | Port register skew | 5% of the period | both levels pass | signoff `clocks` |
-| Clock slew | 60 ps at TT | slice 46.0 ps; top passes | signoff `clocks` |
+| Clock slew | 60 ps at TT | slice 46.0 ps; top 44.9 ps | signoff `clocks` |
 | Static IR drop | 1.0% slice, 1.0% top | slice 0.95%; top 0.64% (worst rail) | signoff `ir` |
-| DRC and LVS | no marker | slice passes both, with no router marker; top passes DRC, LVS and routing | signoff `drc`, `lvs`, `routing` |
+| DRC and LVS | no marker | both levels pass DRC, LVS and routing | signoff `drc`, `lvs`, `routing` |
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
-| Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 100% and 100% | signoff `coverage` |
+| Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 5's sign-off) | signoff `coverage` |
 | Mutants, slice | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 with the slice's own bench (`tb/sched_slice_tb.sv`) | signoff `mutants` |
-| Mutants, top | same | 30 of 30, 20 of 20 (run 4's sign-off) | same |
+| Mutants, top | same | passes in run 5's sign-off, and again in a run of that check alone with `YOSYS_MAX_THREADS=1`, which the sign-off run by hand lacked | same |
 | Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most, top 40 chains in all; every chain shifts on the final netlists | `make scan-shift-final` |
 | No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
 
-Closed: both levels built to GDS at full size with the post-route ECO stage
-on the path to the final database, and a full sign-off run on each. The
-slice's setup and hold now pass at sign-off, after the tree stage trimmed
-the tree builder's delay chain and moved every upper clock buffer to its
-loads, and the SRAMs take their clocks from the ungated register tree. The
-top's slack and electrical checks pass, with the tied `slice_id` pins out
-of the views' input limit, each scan-in port buffered at the port and its
-hold repaired on the slice's final views. The own
-checks ran on the final databases: scan shift, four-state reset, SLVT,
-utilization and channels pass, and flat timing fails (above). `make
-signoff` now runs the 800 MHz revision's rounds, sign-off and own checks
-(`make own-checks-800`) after the frozen revision's, and `make
-handoff-800` builds its views.
+Closed: both levels built to GDS at full size by `make`, with the ECO
+stage and the last hold repair on the path to the final database, and a
+full sign-off run on each. The slice's setup and hold pass at sign-off;
+the top passes every check of its own, slack and electrical among them.
+The top's run by `make` balanced its tree 18.2 ps before the slices (run 4:
+35.0 ps), which took flat setup from -80.2 ps to +10.1 ps and the spread at
+slow from 131.0 ps to 101.5 ps. The final SPEF carries a fixed date line,
+so that a stage that reads it runs again only when the wires change.
 
 Open, each in `signoff/pending` with its cause:
 
 - Slice electrical: 14 pins over the slew limit and 2 over the capacitance
-  limit, all on mask SRAM write-data nets, where the ECO stage's hold
-  buffers went in at the drivers and its route took the nets round 190 to
-  214 um at the SRAM's pin edge.
+  limit, all on mask SRAM write-data nets, which the route takes 126 to
+  243 um round pins 20 um apart in the channel between the two mask SRAMs.
+  Three attempts (two repairs and a route of those nets alone) left them;
+  the fix is in that channel's floorplan, which takes a new slice run and a
+  new top run on its views.
 - The top's levels check, which needs the slice's own run to pass.
-- Skew across the hierarchy: the earliest clock pin is a top register and
-  the latest a gated register of a slice. The top's balance left the slices
-  35 ps after its registers on run 3's views, run 4's slice is 7.5 ps later
-  again, and the slice's own spread is about 80 ps. Three runs have now
-  tried it, and run 2's 111.5 ps at slow is still the best.
-- Flat setup -80.2 ps: `issue{k}_ready` into the enables of the slices'
-  issue-queue clock gates. The top's second ECO put about 160 ps of hold
-  buffers on each of those inputs, for the hold that the slice's view asks
-  at the pin, and the gates are clocked well before the registers. Both
-  follow from the 0 ps hold budget on those inputs. Before that ECO the flat
-  setup was -16.5 ps and the top's own hold -32.3 ps.
-- The 800 MHz revision: no round has run on run 4's databases, and neither
-  level is signed off at 1.25 ns.
-
+- Skew across the hierarchy: 101.5 ps at slow, 1.5 ps over.
+- Flat hold: -6.8 ps on slice 1's four `act_out_group` paths into the
+  router, which the top reads at +19.2 ps with the slice's fast view.
+- The 800 MHz revision (round 1): the slice's electrical (6 pins on the same
+  mask SRAM nets, which a timing round can't re-route), so the top's levels
+  check; and the same two flat-timing misses (spread 101.4 ps at slow, hold
+  -5.5 ps on 3 of slice 1's `act_out_group` paths).
+- Release 1.0 is not marked: `make signoff` has not yet run from a clean
+  checkout over both revisions.
 ### RTL freeze
 
 The RTL is frozen at its state in commit a39c05d. A later RTL change needs a reason from a
