@@ -19,13 +19,21 @@ open_stage final
 read_spef -corner $view $build_dir/final.spef
 set ::clock_tree_built 1
 
-# write_timing_model counts an input's driving cell into every arc, the clock's too, so the
-# model is written from the functional constraints without their drivers.
-rename set_driving_cell port_driving_cell
-proc set_driving_cell {args} {}
+# write_timing_model counts an input's driving cell into every arc, the clock's too, and an
+# output's set_load into every load of the output arcs' tables: with the SDC's 10 fF at each
+# output, the arc at the table's first load of 1.44 fF was timed into 11.44 fF through the
+# block's own wire to the pin, some 25 ps slower than the block drives a short wire at the parent.
+# So the model is written from the functional constraints without their drivers and loads; the
+# parent puts its own at each pin.
+foreach command {set_driving_cell set_load} {
+    rename $command port_$command
+    proc $command {args} {}
+}
 read_constraints func
-rename set_driving_cell {}
-rename port_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename port_$command $command
+}
 
 # The top balances its own registers to the mean register latency of this view's corner.
 set handle [open $views_dir/${design}_$view.latency.part w]
@@ -45,14 +53,25 @@ write_timing_model -library_name ${design}_$view -cell_name $design $model.part
 # The model's input constraints hold for the sharp edge that the block was timed with. Every data
 # input gets a transition limit, so that the parent's repair buffers a long wire before the pin.
 # Inputs that the parent ties (input_transition_exempt) carry no edge and get none.
+#
+# OUTPUT PIN CAPACITANCE
+# An output arc's tables already drive the block's own wire to the pin, and the model gives that
+# wire again as the pin's capacitance, which the parent adds to the load. Each output's capacitance
+# is written as 0, so that the parent's load is its own wire and pins alone.
 set handle [open $model.part]
 set lines [split [read $handle] \n]
 close $handle
 set limited 0
 set exempted 0
+set zeroed 0
 set pin_name ""
+set after_output 0
 set handle [open $model.part w]
 foreach line $lines next [lrange $lines 1 end] {
+    if {$after_output && [regsub {^(\s*capacitance\s*:\s*)[0-9.eE+-]+;} $line {\10;} line]} {
+        incr zeroed
+    }
+    set after_output [expr {[string trim $line] eq "direction : output;"}]
     puts $handle $line
     if {[regexp {^\s*(?:bus|pin)\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
         set pin_name $name
@@ -79,5 +98,9 @@ if {!$limited} {
 if {[llength $input_transition_exempt] && !$exempted} {
     error "no input pin in $model.part matches input_transition_exempt: $input_transition_exempt"
 }
+if {!$zeroed} {
+    error "no output pin capacitance found in $model.part"
+}
 puts "input pin limits: $limited pins and buses at $input_transition_limit_ps ps, $exempted exempt"
+puts "output pin capacitance: $zeroed pins and buses written as 0"
 file rename -force $model.part $model

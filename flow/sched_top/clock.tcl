@@ -20,6 +20,13 @@ set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_segment 100.0
 set clock_trunk_height 3.0
 set clock_replica_offset 1.62
+# The leaves to the slices run on a row of their own, 0.81 um (some 17 M4 tracks) above the
+# trunk and below the replica's way back. On the trunk's row, the leaves of slices 1 and 2 were
+# routed on M4 beside the trunk's wire, which runs back over them: extracted, each took 10 fF
+# against 4 fF for the outer leaves, and slices 1 and 2 were clocked 16 to 21 ps after slices 0
+# and 3 at the slow corner (top run 5, flat timing), which put the spread across the hierarchy
+# at 101.5 ps.
+set clock_trunk_leaf_offset 0.81
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_corners {slow fast}
 set clock_balance_target 15.0

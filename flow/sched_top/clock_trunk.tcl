@@ -4,7 +4,7 @@ source flow/lib/layout.tcl
 # The tree builder would hang the slices on a macro tree and balance the top's registers to their
 # views coarsely. The slices' clock pins therefore come off the net with the SRAMs' before the tree
 # is built, and go back on a trunk of our own after it: an H-tree along the south channel, from a
-# root beside the clock port to a buffer under each slice pin. The top's tree is then delayed until
+# root beside the clock port to a buffer under each slice pin, the leaves on a row above the trunk's. The top's tree is then delayed until
 # its registers arrive with the slices' registers.
 rename detach_clock_pins detach_macro_clock_pins
 rename attach_clock_pins attach_clock_pins_to_leaves
@@ -104,7 +104,7 @@ proc build_slice_trunk {slice_pins} {
         foreach pin $pair {
             lassign $pin pin_x iterm
             set slice [[$iterm getInst] getName]
-            set leaf [trunk_run clock_trunk_$slice $middle $pin_x $y $branch]
+            set leaf [trunk_run clock_trunk_$slice $middle $pin_x [expr {$y + $::clock_trunk_leaf_offset}] $branch]
             $iterm connect $leaf
             lappend lengths [expr {abs($middle - $port_x) + abs($pin_x - $middle)}]
             lappend counts [expr {[trunk_buffer_count $port_x $middle] + [trunk_buffer_count $middle $pin_x]}]
