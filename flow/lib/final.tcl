@@ -1,8 +1,33 @@
 source flow/lib/database.tcl
 source flow/lib/clock_tree.tcl
+source flow/$level/clock.tcl
+
+open_stage 5_hold
+
+# CLOCK TRUNK TRIM
+# A level may set a threshold of its own for some clock trunk buffers once the wires are routed
+# (clock_trunk_vt in its clock settings: instance and threshold). The thresholds share footprint
+# and pins, so the routed wires stay as they are.
+if {[info exists clock_trunk_vt]} {
+    foreach {name vt} $clock_trunk_vt {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "clock_trunk_vt: no instance $name"
+        }
+        regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {} base
+        set master [[ord::get_db] findMaster [cell_name $base $vt]]
+        if {$master eq "NULL"} {
+            error "clock_trunk_vt: no master [cell_name $base $vt] for $name"
+        }
+        set old [[$inst getMaster] getName]
+        if {![$inst swapMaster $master]} {
+            error "clock_trunk_vt: $name could not take [$master getName]"
+        }
+        puts "clock_trunk_vt: $name from $old to [$master getName]"
+    }
+}
 
 # FILL
-open_stage 5_hold
 # Fill matches the threshold implant of the cells beside it, so every threshold's fillers are offered.
 set fillers {}
 foreach cell $fill_cells {
