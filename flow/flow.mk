@@ -100,7 +100,7 @@ $$($(1)_DIR)/5_hold.odb: $$($(1)_DIR)/5_hold.stamp
 	@touch $$@
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_hold.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
-		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+		$$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/final_vt.tcl) $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/6_final.stamp

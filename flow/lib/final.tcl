@@ -4,26 +4,35 @@ source flow/$level/clock.tcl
 
 open_stage 5_hold
 
-# CLOCK TRUNK TRIM
-# A level may set a threshold of its own for some clock trunk buffers once the wires are routed
-# (clock_trunk_vt in its clock settings: instance and threshold). The thresholds share footprint
-# and pins, so the routed wires stay as they are.
-if {[info exists clock_trunk_vt]} {
-    foreach {name vt} $clock_trunk_vt {
+# THRESHOLD SWAPS
+# A level may set a threshold of its own for some cells once the wires are routed: clock trunk
+# buffers (clock_trunk_vt in its clock settings) and other cells (final_vt in flow/LEVEL/final_vt.tcl,
+# which only this stage reads), each a list of instance and threshold. The thresholds share
+# footprint and pins, so the routed wires stay as they are.
+if {[file exists flow/$level/final_vt.tcl]} {
+    source flow/$level/final_vt.tcl
+}
+proc swap_thresholds {setting swaps} {
+    foreach {name vt} $swaps {
         set inst [[ord::get_db_block] findInst $name]
         if {$inst eq "NULL"} {
-            error "clock_trunk_vt: no instance $name"
+            error "$setting: no instance $name"
         }
         regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {} base
         set master [[ord::get_db] findMaster [cell_name $base $vt]]
         if {$master eq "NULL"} {
-            error "clock_trunk_vt: no master [cell_name $base $vt] for $name"
+            error "$setting: no master [cell_name $base $vt] for $name"
         }
         set old [[$inst getMaster] getName]
         if {![$inst swapMaster $master]} {
-            error "clock_trunk_vt: $name could not take [$master getName]"
+            error "$setting: $name could not take [$master getName]"
         }
-        puts "clock_trunk_vt: $name from $old to [$master getName]"
+        puts "$setting: $name from $old to [$master getName]"
+    }
+}
+foreach setting {clock_trunk_vt final_vt} {
+    if {[info exists $setting]} {
+        swap_thresholds $setting [set $setting]
     }
 }
 
