@@ -41,7 +41,13 @@ timing views, netlists, parasitics and GDS differ.
 
 Each view is written from the routed database of its level and revision, and
 each timing view in an OpenROAD session of its own corner, without the
-constraints' driving cells. Timing through the SRAMs rests on their typical
+constraints' driving cells and output loads, and with each output pin's
+capacitance written as 0, since the output arcs already drive the block's own
+wire to the pin. The views' setup and hold constraints are scalars written
+without the block's own derates and without an input slew: on the frozen
+revision's seventh top run one such constraint read 45 ps less than flat
+timing of the same path, so a parent should not rest on a view's input
+constraints alone where it adds delay before an input. Timing through the SRAMs rests on their typical
 Liberty alone, derated by 10%, and is an estimate at the slow and fast corners.
 The README gives, for each revision, which levels are signed off.
 
@@ -58,8 +64,8 @@ Placement
 * The block uses M1 to M7. Its supply pins are its M7 straps (0.288 um wide
   at a 5.4 um pitch), which must be joined from M8 and M9 above. With ideal
   supplies on those straps, the block's own static drop in the frozen
-  revision's fifth routed run of the top was 0.64 % on its worst rail, as in
-  the fourth, against a 1.0 % share of the 2 % limit. The 800 MHz rounds leave the grid as it is.
+  revision's seventh routed run of the top was 0.64 % on its worst rail, as in
+  the fourth and fifth, against a 1.0 % share of the 2 % limit. The 800 MHz rounds leave the grid as it is.
 
 Clocks and resets
 -----------------

@@ -66,3 +66,11 @@ top_eco_9,sched_top,ECO repaired (15 ps hold margin),1300,24143,3413,79.80,24.47
 top_eco_9x,sched_top,ECO extracted (split net's stale parasitics: hold -3.9),1300,24143,3413,79.80,26.79,0.00,-3.93,0,0,top_route.rst
 top_hold_9,sched_top,last hold repair (8 ps margin; 1 buffer),1300,24144,3413,79.80,26.79,0.00,13.91,,0,top_route.rst
 top_final_9,sched_top,final (extracted),1300,24144,3413,79.80,29.05,0.00,14.01,0,0,top_route.rst
+top_groute_10,sched_top,global route repaired (views without output loads; leaves on their own row),1300,23800,3379,79.76,20.84,0.00,9.55,0,,top_route.rst
+top_route_10,sched_top,detailed route (extracted),1300,23800,3379,79.76,-12.63,-16.94,-7.27,0,0,top_route.rst
+top_eco_10,sched_top,ECO repaired (15 ps hold margin),1300,24236,3423,79.82,9.62,0.00,15.00,,,top_route.rst
+top_final_10,sched_top,final (extracted; last hold repair changed nothing; flat spread 111.0 ps),1300,24236,3423,79.82,14.33,0.00,14.51,0,0,top_route.rst
+top_groute_11,sched_top,global route repaired (run 6's flow again from the tree stage; not repeated exactly),1300,23794,3378,79.76,0.49,0.00,10.02,0,,top_route.rst
+top_route_11,sched_top,detailed route (extracted),1300,23794,3378,79.76,-21.98,-52.81,1.04,0,0,top_route.rst
+top_eco_11,sched_top,ECO repaired (15 ps hold margin),1300,24234,3422,79.81,5.46,0.00,15.01,,,top_route.rst
+top_final_11,sched_top,final (extracted; trunk trim and hold3333 SLVT; flat setup +4.3 spread 87.9),1300,24234,3422,79.81,13.06,0.00,14.26,0,0,top_route.rst

@@ -758,3 +758,258 @@ are written one corner a session, without the ports' driving cells (checked: the
 stand-in for ``set_driving_cell`` is the one the constraints call), so the cause of that 25 ps is
 not yet found. Raising the last hold repair's margin to 30 ps at the top, as a probe on the ECO
 database, put in 484 hold buffers and took setup from +26.8 to +11.4 ps, and was not used.
+
+Run 6: the slice's views without output loads, and the trunk's leaves on a row of their own
+-------------------------------------------------------------------------------------------
+
+Two causes were found on run 5's databases before this run.
+
+The view-vs-flat gap of 25 ps on slice 1's ``act_out_group`` paths came from the view, not from
+the flat netlist. The top alone, with run 5's fast view, timed the slice's arc from ``core_clk``
+to ``act_out_group[0]`` at 217.4 ps (derated); the same path in flat timing took 192.6 ps from
+the slice's clock pin to the router's D pin. ``write_timing_model`` had characterized every
+output arc into the table's load plus the SDC's ``set_load 10`` at that output, through the
+slice's own 5.5 fF wire to the pin, and it also gave that wire as the pin's capacitance, which
+the top added to the load again. Written without ``set_load`` (as the driving cells already
+were), the arc read 200.6 ps; with the output pins' capacitance written as 0 as well, the top
+alone read the arrival at the router's D pin at 347.9 ps against 348.4 ps in flat timing.
+``flow/lib/abstract.tcl`` now does both, for the slice's views and the top's hand-off views.
+
+The spread of 101.5 ps at slow came from the trunk, not from the balance. In run 5's flat
+timing the slices' first registers came at 491.9, 508.5, 512.9 and 496.7 ps (slices 0 to 3),
+each slice spreading 80.5 ps on its own, so slices 1 and 2 were 16 to 21 ps late. Their leaves
+(``clock_trunk_u_slice1_1`` to ``_2``, 52 um on M4) took 10.3 ps of wire against 4.3 ps for the
+outer slices' leaves of the same length: extracted, 10.3 fF against 3.9 fF. The inner leaves run
+back along the trunk's own wire from the branch point, on the same row, so the leaves now stand
+0.81 um above the trunk (``clock_trunk_leaf_offset``).
+
+Run 6 ran by ``make top-final`` with the flow of commit 6e46017 on the slice's run 4 database
+(whose views were written again by the new script). The balance came out as in run 5 (4 delay
+buffers, slices 18.3 ps after the top's registers at slow on placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - placement
+     - 21,336
+     - 79.31 %
+     - +29.6
+     - 0
+     - -32.5
+   * - clock tree
+     - 23,369
+     - 79.70 %
+     - +4.1
+     - 0
+     - +6.6
+   * - global route, repaired
+     - 23,800
+     - 79.76 %
+     - +20.8
+     - 0
+     - +9.6
+   * - detailed route, extracted
+     - 23,800
+     - 79.76 %
+     - -12.6
+     - -16.9
+     - -7.3
+   * - ECO, repaired
+     - 24,236
+     - 79.82 %
+     - +9.6
+     - 0
+     - +15.0
+   * - ECO, extracted (last hold repair's input)
+     - 24,236
+     - 79.82 %
+     - +14.3
+     - 0
+     - +14.5
+   * - final, extracted (the last hold repair changed nothing)
+     - 24,236
+     - 79.82 %
+     - +14.3
+     - 0
+     - +14.5
+
+The global route's hold repair put in 410 buffers in its two passes (350 and 60). The ECO stage
+changed 753 cells (407 hold buffers) and routed 3,080 nets again. Both routes ended with no
+marker.
+
+``make flat-timing`` on run 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 5
+     - Run 6
+   * - setup, slow, functional
+     - +10.1 ps
+     - +10.2 ps
+   * - hold, fast, functional
+     - -6.8 ps (4 endpoints)
+     - +10.5 ps
+   * - hold, fast, shift
+     - -6.8 ps (4 endpoints)
+     - +11.7 ps
+   * - clock spread, slow
+     - 101.5 ps
+     - 111.0 ps
+   * - clock spread, fast
+     - 78.2 ps
+     - 85.7 ps
+
+Flat hold passes: the top's repair now sees the slice's launch where flat timing sees it. The
+spread got worse. The slices' first registers came at 483.1, 495.1, 513.6 and 501.8 ps: the
+inner leaves still took 9.6 and 9.8 fF against 3.9 and 3.8 fF, and the east branch now came
+18.3 ps after the west one at its branch buffer (the first leg after the root, ``east_1`` to
+``east_2``, 18.7 fF against 14.5 fF west; run 5: 14.4 and 13.8 fF). The extraction puts the
+difference in coupling capacitance: each inner leaf couples about 8 fF to two or three signal
+nets of the top's channel (the outer leaves to none), and the east leg 12.7 fF, mostly to two. The leaves' own row took the coupling
+between trunk wires away (the west legs fell from 13.5 and 12.7 fF to 9.9 and 9.5 fF), but not
+that to the signal wires, which the tree stage can't see.
+
+Trims of the trunk's leaf buffers by threshold, which keep footprint, pins and wires, were tried
+in flat timing on run 6's databases (``replace_cell``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim
+     - First registers, slices 0 to 3, slow (ps)
+     - Spread, slow
+     - Spread, fast
+   * - none (run 6)
+     - 483.1, 495.1, 513.6, 501.8
+     - 111.0 ps
+     - 85.7 ps
+   * - A: slice 0's two leaf buffers and slice 1's second to RVT, slice 2's two to SLVT
+     - 497.9, 504.5, 503.4, 501.8
+     - 87.0 ps
+     - 76.6 ps
+   * - B: as A, but slice 3's second to RVT and slice 2 kept
+     - 497.9, 504.5, 513.6, 509.1
+     - 96.2 ps
+     - 80.2 ps
+   * - C: the west branch buffer and slice 0's second to RVT, the east branch buffer and slice 2's second to SLVT
+     - 501.2, 505.8, 501.1, 494.9
+     - 91.4 ps
+     - 74.0 ps
+
+With trim A, flat setup read +9.9 ps and flat hold +10.5 ps; the top alone read setup +10.8 ps
+(unchanged) and hold +12.9 ps at fast (from +14.2 ps). The final stage now applies trim A
+(``clock_trunk_vt`` in the top's clock settings, commit 96b67f3).
+
+Run 7: run 6's flow with the trunk trim, from the clock tree on
+----------------------------------------------------------------
+
+The trim's settings went into the top's clock settings, which the tree stage and every later
+stage read, so ``make top-final`` (commit 96b67f3) ran the top again from the tree stage. The
+tree stage came out as in run 6 (the same balance lines, 4 delay buffers, 18.3 ps, and a database
+of the same size), but global route did not: its hold repair put in 356 and 49 buffers (run 6: 350
+and 60) and ended at setup +0.5 ps (run 6: +20.8 ps) from the same inputs at the same thread
+count. So this stage does not repeat exactly here, and run 7 is a route of its own, on which trim
+A was measured on run 6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - clock tree
+     - 23,369
+     - 79.70 %
+     - +4.1
+     - 0
+     - +6.6
+   * - global route, repaired
+     - 23,794
+     - 79.76 %
+     - +0.5
+     - 0
+     - +10.0
+   * - detailed route, extracted
+     - 23,794
+     - 79.76 %
+     - -22.0
+     - -52.8
+     - +1.0
+   * - ECO, repaired
+     - 24,234
+     - 79.81 %
+     - +5.5
+     - 0
+     - +15.0
+   * - ECO, extracted (last hold repair's input)
+     - 24,234
+     - 79.81 %
+     - +7.9
+     - 0
+     - +14.3
+   * - final, extracted (trim A applied; the last hold repair changed nothing)
+     - 24,234
+     - 79.81 %
+     - +8.0
+     - 0
+     - +14.3
+
+The ECO stage changed 787 cells (413 hold buffers) and routed 3,143 nets again; both routes ended
+with no marker.
+
+``make flat-timing`` on run 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 6
+     - Run 7
+   * - setup, slow, functional
+     - +10.2 ps
+     - -42.4 ps (8 endpoints)
+   * - hold, fast, functional
+     - +10.5 ps
+     - +10.5 ps
+   * - hold, fast, shift
+     - +11.7 ps
+     - +11.7 ps
+   * - clock spread, slow
+     - 111.0 ps
+     - 87.9 ps
+   * - clock spread, fast
+     - 85.7 ps
+     - 68.0 ps
+
+The trim holds on run 7's routes: the spread passes at both corners. Flat setup now misses on
+eight endpoints, all of them clock gates' enables in slice 3's issue queue (-42.4 to -4.2 ps),
+reached from the top's input ``issue3_ready`` through a hold buffer that run 7's repair put before the slice's
+pin (``hold3333``, HB4xp67, 113 ps at slow). The top alone, timed with the slice's slow view,
+reads that path at +5.8 ps, flat timing at -42.4 ps. The view's setup constraint at
+``issue_ready`` is a scalar 241.4 ps (fall), which the top takes as it stands, while its delay
+arcs get the top's derates: the view was written with derates and uncertainty unset and with an
+ideal input edge, so that its delay arcs would not be derated twice, and that leaves its setup
+and hold constraints without the derates of the paths inside the slice (on this path, 5 % of
+344 ps of data and of 209 ps of clock latency) and without the input slew (43 ps here). Flat
+timing reads the same path's constraint at about 286 ps, some 45 ps more. Run 6 had no hold buffer on that
+input and passed. The fix at the cause is a view whose constraint arcs carry the derates (for
+example, its constraint tables taken from a second model written with them) and a new top run on
+it; neither was done here.
+
+On run 7's databases, the hold buffer was made SLVT on the same footprint and wires
+(``replace_cell`` in flat timing and in the top alone): flat setup read +7.9 ps on the path and
++4.3 ps over the design, flat hold on it +35.8 ps at fast, and the top alone read setup +52.0 ps
+and hold +35.7 ps at fast on it. The final stage now takes that swap from
+``flow/sched_top/final_vt.tcl``, a file that only the final stage reads, so that the swap ran the
+final stage again and nothing before it (commit recorded in the README).
