@@ -21,10 +21,9 @@ set ::clock_tree_built 1
 
 # write_timing_model counts an input's driving cell into every arc, the clock's too, and an
 # output's set_load into every load of the output arcs' tables: with the SDC's 10 fF at each
-# output, the arc at the table's first load of 1.44 fF was timed into 11.44 fF through the
-# block's own wire to the pin, some 25 ps slower than the block drives a short wire at the parent.
-# So the model is written from the functional constraints without their drivers and loads; the
-# parent puts its own at each pin.
+# output, the arc at the table's first load of 1.44 fF was timed into 11.44 fF, and the top read
+# slice 1's act_out_group outputs 25 ps later than flat timing did. So the model is written from
+# the functional constraints without their drivers and loads; the parent puts its own at each pin.
 foreach command {set_driving_cell set_load} {
     rename $command port_$command
     proc $command {args} {}
@@ -54,24 +53,18 @@ write_timing_model -library_name ${design}_$view -cell_name $design $model.part
 # input gets a transition limit, so that the parent's repair buffers a long wire before the pin.
 # Inputs that the parent ties (input_transition_exempt) carry no edge and get none.
 #
-# OUTPUT PIN CAPACITANCE
-# An output arc's tables already drive the block's own wire to the pin, and the model gives that
-# wire again as the pin's capacitance, which the parent adds to the load. Each output's capacitance
-# is written as 0, so that the parent's load is its own wire and pins alone.
+# The output pins keep the capacitance that the model gives them, the block's own wire from its
+# driver to the pin: the output arcs' tables are the driver's into the table's load alone, so the
+# parent must add that wire. Written as 0 (the view script of commit 6e46017), the top read slice
+# 0's draining output 66 ps early in the 800 MHz revision, whose wire inside the slice is 15.6 fF.
 set handle [open $model.part]
 set lines [split [read $handle] \n]
 close $handle
 set limited 0
 set exempted 0
-set zeroed 0
 set pin_name ""
-set after_output 0
 set handle [open $model.part w]
 foreach line $lines next [lrange $lines 1 end] {
-    if {$after_output && [regsub {^(\s*capacitance\s*:\s*)[0-9.eE+-]+;} $line {\10;} line]} {
-        incr zeroed
-    }
-    set after_output [expr {[string trim $line] eq "direction : output;"}]
     puts $handle $line
     if {[regexp {^\s*(?:bus|pin)\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
         set pin_name $name
@@ -98,9 +91,5 @@ if {!$limited} {
 if {[llength $input_transition_exempt] && !$exempted} {
     error "no input pin in $model.part matches input_transition_exempt: $input_transition_exempt"
 }
-if {!$zeroed} {
-    error "no output pin capacitance found in $model.part"
-}
 puts "input pin limits: $limited pins and buses at $input_transition_limit_ps ps, $exempted exempt"
-puts "output pin capacitance: $zeroed pins and buses written as 0"
 file rename -force $model.part $model
