@@ -41,9 +41,9 @@ timing views, netlists, parasitics and GDS differ.
 
 Each view is written from the routed database of its level and revision, and
 each timing view in an OpenROAD session of its own corner, without the
-constraints' driving cells and output loads, and with each output pin's
-capacitance written as 0, since the output arcs already drive the block's own
-wire to the pin. The views' setup and hold constraints are scalars written
+constraints' driving cells and output loads. Each output pin's capacitance is
+the block's own wire from its driver to the pin, which the parent adds to its
+load, since the output arcs' tables drive the table's load alone. The views' setup and hold constraints are scalars written
 without the block's own derates and without an input slew: on the frozen
 revision's seventh top run one such constraint read 45 ps less than flat
 timing of the same path, so a parent should not rest on a view's input

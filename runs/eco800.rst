@@ -136,3 +136,68 @@ misses the same two items as the frozen revision: the spread at slow (101.4 ps; 
 and hold at fast (-5.5 ps on 3 of slice 1's ``act_out_group`` paths into the router). Scan shift
 on the round's netlists, four-state, SLVT, utilization, channels and the touched-instance count
 pass.
+
+Round 1 of the top on top run 7
+-------------------------------
+
+The frozen top was built again (runs 6 and 7 in ``runs/top_route.rst``), so the top's round ran
+again by ``make top-800`` on run 7's final database, with the views written from the slice's
+round 1 by the new view script (without output loads, output pin capacitance 0; the slice's LEF
+again came out as the frozen one). The settings are those of the round above. At 1250 ps the
+frozen top missed setup by 11.9 ps (TNS -14.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (frozen, run 7)
+     - After the round
+   * - WNS, slow (ps)
+     - -11.9
+     - +20.1
+   * - TNS, slow (ps)
+     - -14.0
+     - 0
+   * - hold WNS, fast (ps)
+     - +14.3
+     - +14.5
+   * - cells touched
+     - 
+     - 4 of 24,234: 3 buffers added by the electrical repair, 1 threshold swap
+   * - nets routed again
+     - 
+     - 1,616: 7 of the changed cells, and the kept nets on M2 pin shapes and marked nets
+   * - cell area (um2)
+     - 3,422.42
+     - 3,422.64
+   * - utilization of the top's region
+     - 79.81 %
+     - 79.81 %
+   * - SLVT share (top)
+     - 0.57 %
+     - 0.58 %
+   * - leakage at SS, the top's own standard cells (uW)
+     - 184.6
+     - 184.7
+
+The detailed route took 30 minutes at eight threads and left no marker. ``signoff run
+signoff/sched_top_800.toml`` on the round's database (run by hand with ``YOSYS_MAX_THREADS=1``)
+passed 29 checks: slack at all three corners in both modes (setup +16.8 ps at SS, hold +12.5 ps
+at SS, +14.5 ps at FF, +18.3 ps at TT), frozen, equivalence, electrical, clocks (clock slew
+41.7 ps), IR (0.66 %), DRC, LVS, mutants and gate-level simulation. It ended SIGNOFF OPEN on
+levels alone, since the slice's round is OPEN. Its figures are recorded in runs/signoff.csv.
+
+``make eco800-count`` passes on both levels (the slice's 58 cells, 0.22 %; the top's 4 cells,
+0.02 %; slice utilization 51.84 %, SLVT 1.22 % in the slice, 0.58 % in the top and 1.10 % over
+the chip). ``make own-checks-800`` passes scan shift, four-state, SLVT, utilization, channels and
+the count, and the spread across the hierarchy (87.8 ps at slow, 67.4 ps at fast) and flat hold
+(+10.6 ps at fast, +10.9 ps in shift mode), and fails flat setup: -41.4 ps on 45 endpoints at
+1250 ps, 44 of them from slice 0's ``draining`` register through the top's register block into
+``u_sequencer/current_time``. The top alone read those paths at +20.1 ps or better. The slice's
+views of this round had their output pins' capacitance written as 0 (the view script of commit
+6e46017), and the output arcs' tables drive only the table's load, not the 15.6 fF of wire inside
+slice 0 from the inverter to the ``draining`` pin: the view gave the pin 617.8 ps, where flat
+timing has the inverter's own output at 641.5 ps, and 16.5 ps of transition where flat timing has
+105 ps, so that at the output of the top's first buffer after the pin the view was 66 ps early. With the capacitance kept (commit 02f485c), the top alone reads the worst path at
+-34.3 ps on the same databases, so the round would see and repair it; the round has not run again
+on such views.

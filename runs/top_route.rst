@@ -773,7 +773,13 @@ slice's own 5.5 fF wire to the pin, and it also gave that wire as the pin's capa
 the top added to the load again. Written without ``set_load`` (as the driving cells already
 were), the arc read 200.6 ps; with the output pins' capacitance written as 0 as well, the top
 alone read the arrival at the router's D pin at 347.9 ps against 348.4 ps in flat timing.
-``flow/lib/abstract.tcl`` now does both, for the slice's views and the top's hand-off views.
+``flow/lib/abstract.tcl`` did both for runs 6 and 7, for the slice's views and the top's hand-off
+views. The second step was wrong, and commit 02f485c takes it back: the output arcs' tables drive
+the table's load alone, not the wire inside the block (slice 0's ``draining`` output, behind
+15.6 fF of such wire, has 16.5 ps of transition at 1.44 fF in the view), so the pin's capacitance
+is that wire, which the parent must add. On the short wire of ``act_out_group[0]`` the zero
+matched flat timing by chance (the kept capacitance reads the launch 8 ps late there); on
+``draining`` it put the output 66 ps early in the 800 MHz revision (``runs/eco800.rst``).
 
 The spread of 101.5 ps at slow came from the trunk, not from the balance. In run 5's flat
 timing the slices' first registers came at 491.9, 508.5, 512.9 and 496.7 ps (slices 0 to 3),
