@@ -66,15 +66,84 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The test ports are free for repair_design too, as at placement. Held by case analysis, the
+# test-enable net is constant, and repair leaves it alone.
 global_route -start_incremental
+unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
+
+# SLEW ON THE ROUTED WIRES
+# repair_design reads some routed nets' slew lower than their extracted wires give. The slice's
+# test-enable net (216 um to 39 clock-gate SE pins behind a BUFx16f) kept two SE pins at 331 ps
+# against 320 ps through every repair, this one included. Loads still over their limit are split
+# off behind a buffer at their centre, one buffer a net.
+proc slew_violators {} {
+    tee -variable report {report_check_types -max_slew -violators -digits 1}
+    set pins {}
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {$line ni {"" "max slew"} && ![regexp {^(Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+            error "slew_violators: unparsed line: $line"
+        }
+    }
+    return $pins
+}
+set split_loads {}
+foreach name [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+        puts "eco: slew over the limit at $name, not a cell's input, left to the report"
+        continue
+    }
+    dict lappend split_loads [[$iterm getNet] getName] [list $pin $iterm]
+}
+set split_buffer [cell_name BUFx4f [lindex $vt_list 0]]
+set split_count 0
+dict for {net_name loads} $split_loads {
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [[lindex $load 1] getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set count [llength $loads]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    set split_name slew_split_[incr split_count]
+    insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins [lmap load $loads {lindex $load 0}] \
+        -location $location -buffer_name $split_name -net_name ${split_name}_net
+    puts "eco: $count loads of $net_name over the slew limit split off at $location"
+}
+set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
 unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+
+# LEGALIZATION
+# Cells that the repair left as they are stay locked, so that only new and resized cells move. A
+# neighbour shifted by the legalizer loses its routed nets, and their new routes follow the
+# stored guides: in slice run 4, four mask SRAM write-data nets whose hold buffers had moved
+# 0.05 to 0.32 um came back 123 to 243 um long, against 17 to 30 um before.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 global_connect
+check_legal_placement
 
 report_stage 5_eco_repaired
 

@@ -27,18 +27,8 @@ set clock_replica_offset 1.62
 # and 3 at the slow corner (top run 5, flat timing), which put the spread across the hierarchy
 # at 101.5 ps.
 set clock_trunk_leaf_offset 0.81
-# Routed, the trunk's legs still couple to the channel's signal wires unevenly, which the tree
-# stage can't see: in run 6, 9.6 fF on the leaves of slices 1 and 2 against 3.9 fF on the outer
-# ones, and 18.7 fF on the east root leg against 14.5 fF on the west one. Slice 0's registers
-# came first at 483.1 ps and slice 2's last from 513.6 ps at slow, and the spread across the
-# hierarchy was 111.0 ps. The final stage therefore trims the leaf buffers by threshold, on the
-# same footprint and wires: slice 0's two and slice 1's second to RVT (about +7 ps each at slow),
-# slice 2's two to SLVT (about -5 ps each). In flat timing of run 6, with these cells swapped,
-# the slices' first registers came at 497.9 to 504.5 ps and the spread was 87.0 ps at slow and
-# 76.6 ps at fast; hold at the top alone went from +14.2 to +12.9 ps at fast, and setup stayed.
-# The trims belong to run 6's routes: a new route of the top needs them measured again.
-set clock_trunk_vt {clock_trunk_u_slice0_1 RVT clock_trunk_u_slice0_2 RVT clock_trunk_u_slice1_2 RVT
-    clock_trunk_u_slice2_1 SLVT clock_trunk_u_slice2_2 SLVT}
+# The trunk's leaf buffers are trimmed by threshold at the final stage: clock_trunk_vt in
+# flow/sched_top/final_vt.tcl, which only that stage reads.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_corners {slow fast}
 set clock_balance_target 15.0
