@@ -1019,3 +1019,64 @@ On run 7's databases, the hold buffer was made SLVT on the same footprint and wi
 and hold +35.7 ps at fast on it. The final stage now takes that swap from
 ``flow/sched_top/final_vt.tcl``, a file that only the final stage reads, so that the swap ran the
 final stage again and nothing before it (commit recorded in the README).
+
+Run 8: views without output loads but with the output pins' capacitance
+------------------------------------------------------------------------
+
+The view script of commit 02f485c keeps the output pins' capacitance (run 7's views had it as 0),
+so ``make top-gds`` (commit b3e8684) wrote the slice's views again and built the top from its
+floorplan. The slice under it is slice run 5b (``runs/slice_route.rst``). The trunk's threshold
+trims of run 6 moved to ``flow/sched_top/final_vt.tcl`` unchanged, and run 7's SLVT swap of
+``hold3333`` was dropped with run 7's routes. A first try of this run stopped in the ECO stage
+after its detailed route, since the ECO script was edited while that stage was reading it; the
+run below is the whole flow again from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - clock tree
+     - 23,306
+     - 79.69 %
+     - +4.1
+     - 0
+     - +6.6
+   * - global route, repaired
+     - 23,759
+     - 79.75 %
+     - +7.8
+     - 0
+     - +10.0
+   * - detailed route, extracted
+     - 23,759
+     - 79.75 %
+     - -30.9
+     - -173
+     - -15.1
+   * - ECO, repaired
+     - 24,233
+     - 79.81 %
+     - +29.5
+     - 0
+     - +15.0
+   * - final, extracted
+     - 24,233
+     - 79.81 %
+     - +28.7
+     - 0
+     - +11.9
+
+Global route ended with no overflow and detailed routing and the ECO route with no marker. The
+last hold repair changed nothing. ``make flat-timing`` on this top and slice run 5b passed in
+both modes at both corners: setup +13.4 ps at slow (``scan_in[24]`` into slice 3's mask
+accumulator, then the slices' closed-select registers into ``busy`` at +13.5 ps), hold +6.7 ps at
+fast in both modes, and the spread across the hierarchy 87.2 ps at slow and 76.1 ps at fast (slice
+0 first at 492.8 ps, slice 1 last at 580.1 ps at slow). So run 6's trunk trims still hold on this
+route, and no input of slice 3 needed the SLVT swap of run 7. No ``signoff run`` was made on this
+database: the slice under it changed again before one could run (slice run 5c), so ``make`` builds
+the top anew on run 5c's views.

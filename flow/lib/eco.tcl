@@ -75,46 +75,72 @@ repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
 # SLEW ON THE ROUTED WIRES
 # repair_design reads some routed nets' slew lower than their extracted wires give. The slice's
 # test-enable net (216 um to 39 clock-gate SE pins behind a BUFx16f) kept two SE pins at 331 ps
-# against 320 ps through every repair, this one included. Loads still over their limit are split
-# off behind a buffer at their centre, one buffer a net.
+# against 320 ps through every repair, this one included. On each net with a load over its limit,
+# the loads within 5 % of it are grouped by place, and each group gets a buffer halfway from the
+# net's driver: a buffer at the group itself still took the long wire's slew at its input (354 ps
+# in slice run 5b).
 proc slew_violators {} {
     tee -variable report {report_check_types -max_slew -violators -digits 1}
-    set pins {}
+    set violators {}
     foreach line [split $report \n] {
         set line [string trim $line]
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
-            lappend pins $pin
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin limit]} {
+            lappend violators $pin $limit
         } elseif {$line ni {"" "max slew"} && ![regexp {^(Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
             error "slew_violators: unparsed line: $line"
         }
     }
-    return $pins
+    return $violators
 }
-set split_loads {}
-foreach name [slew_violators] {
+set split_limits {}
+foreach {name limit} [slew_violators] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
         puts "eco: slew over the limit at $name, not a cell's input, left to the report"
         continue
     }
-    dict lappend split_loads [[$iterm getNet] getName] [list $pin $iterm]
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $split_limits $net_name] || $limit < [dict get $split_limits $net_name]} {
+        dict set split_limits $net_name $limit
+    }
 }
 set split_buffer [cell_name BUFx4f [lindex $vt_list 0]]
 set split_count 0
-dict for {net_name loads} $split_loads {
-    set x 0
-    set y 0
-    foreach load $loads {
-        lassign [[lindex $load 1] getAvgXY] found load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
+set split_group_span [ord::microns_to_dbu 20.0]
+dict for {net_name limit} $split_limits {
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] < 0.95 * $limit} continue
+        lassign [$iterm getAvgXY] found x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] group_x group_y pins
+            set count [llength $pins]
+            if {abs($x - $group_x / $count) + abs($y - $group_y / $count) <= $split_group_span} {
+                lset groups $index [list [expr {$group_x + $x}] [expr {$group_y + $y}] [concat $pins [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $pin]]
+        }
     }
-    set count [llength $loads]
-    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-    set split_name slew_split_[incr split_count]
-    insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins [lmap load $loads {lindex $load 0}] \
-        -location $location -buffer_name $split_name -net_name ${split_name}_net
-    puts "eco: $count loads of $net_name over the slew limit split off at $location"
+    foreach group $groups {
+        lassign $group group_x group_y pins
+        set count [llength $pins]
+        set location [list [ord::dbu_to_microns [expr {($driver_x + $group_x / $count) / 2}]] \
+            [ord::dbu_to_microns [expr {($driver_y + $group_y / $count) / 2}]]]
+        set split_name slew_split_[incr split_count]
+        insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $pins -location $location \
+            -buffer_name $split_name -net_name ${split_name}_net
+        puts "eco: $count loads of $net_name within 5 % of the slew limit split off at $location"
+    }
 }
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
