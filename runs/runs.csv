@@ -74,3 +74,13 @@ top_groute_11,sched_top,global route repaired (run 6's flow again from the tree 
 top_route_11,sched_top,detailed route (extracted),1300,23794,3378,79.76,-21.98,-52.81,1.04,0,0,top_route.rst
 top_eco_11,sched_top,ECO repaired (15 ps hold margin),1300,24234,3422,79.81,5.46,0.00,15.01,,,top_route.rst
 top_final_11,sched_top,final (extracted; trunk trim and hold3333 SLVT; flat setup +4.3 spread 87.9),1300,24234,3422,79.81,13.06,0.00,14.26,0,0,top_route.rst
+slice_eco_7,sched_slice,ECO repaired (run 5a: unchanged cells locked; test ports free for repair_design),1300,26611,,,15.09,0.00,12.01,,0,slice_route.rst
+slice_final_7,sched_slice,final (extracted; run 5a; 2 slew pins at 331.4 ps),1300,26611,,51.84,7.07,0.00,10.26,0,0,slice_route.rst
+slice_final_8,sched_slice,final (extracted; run 5b; loads over the slew limit split at the loads; 10 slew pins),1300,26612,3672,51.84,9.41,0.00,10.07,0,0,slice_route.rst
+slice_eco_9,sched_slice,ECO repaired (run 5c; split halfway from the driver),1300,26613,3672,51.84,15.09,0.00,12.01,,0,slice_route.rst
+slice_final_9,sched_slice,final (extracted; run 5c; 3 slew pins at 355.4 ps),1300,26613,3672,51.84,5.65,0.00,10.16,0,0,slice_route.rst
+slice_final_10,sched_slice,final (extracted; run 5d; 5 detoured nets routed again in the last hold repair with the same wires; not taken),1300,26613,3672,51.84,6.78,0.00,8.90,0,0,slice_route.rst
+top_groute_12,sched_top,global route repaired (run 8; slice run 5b views with output pin capacitance),1300,23759,3375,79.75,7.76,0.00,10.01,0,,top_route.rst
+top_route_12,sched_top,detailed route (extracted),1300,23759,3375,79.75,-30.87,-173.35,-15.11,,0,top_route.rst
+top_eco_12,sched_top,ECO repaired (15 ps hold margin),1300,24233,3422,79.81,29.52,0.00,15.00,,0,top_route.rst
+top_final_12,sched_top,final (extracted; trunk trims of run 6; flat setup +13.4 hold +6.7 spread 87.2),1300,24233,3422,79.81,28.65,0.00,11.93,0,0,top_route.rst

@@ -543,3 +543,122 @@ wires already in the channel between the two mask SRAMs, where both SRAMs' write
 their repeaters meet, and not by the ECO route's order. Its fix is in the floorplan or placement
 of that channel (its width, or the repeaters' rows), which takes a new slice run from the
 floorplan and a new top run on its views; it is left for that run.
+
+Run 5: the ECO stage's legalizer and the test-enable net
+---------------------------------------------------------
+
+Run 4's electrical misses were traced on its own databases before this run (OpenROAD sessions on
+copies of ``5_route.odb``, ``5_eco.odb`` and ``final.odb``, with the wires read from DEF). The
+cause of the write-data detours was not the one recorded for run 4:
+
+- The ECO stage added no hold buffer on a mask SRAM input. The 198 hold buffers on the write-data
+  trees were placed by the tree stage's hold repair, and the pins' worst hold slack stayed
+  positive at every stage (+10.6 ps after the tree, +11.3 ps extracted after routing).
+- The five nets behind the 16 pins were 17 to 30 um long after routing. The ECO stage's
+  ``detailed_placement`` ran with every cell free, and moved one cell on four of them by 0.05 to
+  0.32 um (``hold771``, ``hold879``, ``hold899``, ``u_cfg/_2552_``); its repair resized the hold
+  buffer on the fifth (``hold1015``). Every net of a changed cell is routed again, and these came
+  back at 123 to 243 um. The incremental global route's guides already carried the detour, which
+  is why run 4's third attempt, routing them again from those guides, gave the same lengths.
+- The routed demand in the central region's lower half is high on M4 (62 % of its free track
+  length, against 37 % in the east part), 78 % of it the mask SRAMs' data nets, so a net torn up
+  there is routed round. Cell density there (43.6 % of the free row area) is not the driver.
+- The test-enable net ``net505`` (``wire505``, a BUFx16f, 216 um to 39 clock-gate SE pins) was
+  already that long after routing. Only the placement stage repairs it: the later stages'
+  ``repair_design`` runs with ``func.sdc``'s case analysis in force, and repair leaves a constant
+  net alone.
+
+The ECO stage (flow/lib/eco.tcl, both levels) changed in two steps, each run from the slice's
+routed database of run 4 (the floorplan, placement, tree and route are run 4's):
+
+- Run 5a: unchanged cells are locked around the ECO stage's ``detailed_placement`` (as the last
+  hold repair and the 800 MHz rounds already did), and the test ports are free for its
+  ``repair_design``. The ECO route took 2,233 nets again (run 4: 2,552). The final database had
+  setup +7.1 ps and hold +10.3 ps in the flow, and two slew pins over: the SE pins, at 331.4 ps,
+  since ``repair_design`` with the test ports free still left ``net505`` as it was. Every
+  write-data pin passed.
+- Run 5b: after ``repair_design``, loads still over their slew limit on the extracted wires are
+  split off behind a BUFx4f at their centre (one buffer a net). In the ECO stage of this run that
+  was ``net505``'s two ``u_mask_acc/g_buffer`` gates.
+- Run 5c: the split puts each group's buffer halfway from the net's driver, and takes every load
+  of such a net within 5 % of its limit, grouped by place (within 20 um). In run 5b the buffer at
+  the two far loads took the long wire's slew at its own input (354.2 ps), and the reroute of
+  ``net505`` put lane 0's nine SE pins at 322.8 to 330.9 ps. In this run's ECO stage the split
+  made two groups, the two mask accumulator gates (buffer at 88.8, 41.2 um) and eight of lane 0's
+  gates (76.0, 55.6 um). Every SE pin passed. Three pins were over on the write-data net behind
+  ``hold1015`` (355.4 ps at ``u_mask_acc/load_slew337/A``): the ECO's setup repair resized that
+  hold buffer, and the ECO's route of its net, among 2,000 others, came back 81.9 um long over
+  pins 16.8 um apart, as in run 4.
+- Run 5d: the last hold repair routes detoured nets again, those whose wire is longer than three
+  times their pins' half perimeter plus 20 um. On run 5c's ECO database five nets counted
+  (``u_mask_acc/net1015``, both mask accumulator gates' enable nets and two compactor nets, 81 to
+  104 um over 17 to 24 um), four of them already as long after routing. With the kept nets on M2
+  pin shapes, the stage routed 1,776 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database
+     - Cells
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Slew pins over (flow)
+     - Worst slew (ps)
+   * - run 4
+     - 26,611
+     - +4.6
+     - +10.5
+     - 14 (and 2 capacitance pins)
+     - 970 (write-data)
+   * - run 5a, cells locked
+     - 26,611
+     - +7.1
+     - +10.3
+     - 2
+     - 331.4 (SE)
+   * - run 5b, split at the loads
+     - 26,612
+     - +9.4
+     - +10.1
+     - 10
+     - 354.2 (SE net)
+   * - run 5c, split halfway
+     - 26,613
+     - +5.6
+     - +10.2
+     - 3
+     - 355.4 (write-data)
+   * - run 5d, detours routed again
+     - 26,613
+     - +6.8
+     - +8.9
+     - 3
+     - 355.4 (write-data)
+
+Slew pins are counted by the flow's own report at the slow corner on the extracted final
+database. Run 5d's route of the detoured nets gave them the same wires (``u_mask_acc/net1015``
+81.9 um again): the incremental global route routes only nets whose pins changed, and kept these
+nets' stored guides, which the detailed route then followed. Run 5d's hold stage was therefore
+not taken into the flow, and the flow stands at run 5c (commit recorded in the README).
+
+What is left is one net of the write-data trees, and its cause is the ECO's route of a net whose
+cell the ECO changed, in the crowded M4 of the central region's lower half. Two ways to close it
+are open and were not tried: keep the setup repair from resizing the write-data hold buffers,
+which the tree stage placed and which no later stage needs to change, or give a detoured net new
+guides before its detailed route (its pins moved by a site, or its guides cleared and routed).
+
+``signoff run`` on run 5c's database was started in a separate checkout of the same commit, with
+the results below.
+``signoff run signoff/sched_slice.toml`` on run 5c's database (in the build, after ``make``
+wrote its GDS) gave SIGNOFF OPEN: 27 checks passed, slack among them (setup +5.6 ps at SS, hold
++10.7 ps at FF), clocks (slew 47.3 ps at TT), IR (0.95 %), routing, DRC and LVS, and electrical
+failed alone:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst u_mask_acc/load_slew337/A 0.3554 ns (at most 0.32),
+        u_mask_acc/hold1015/Y 0.3526 ns (at most 0.32)
+
+A first sign-off run on this database, in the separate checkout, read a GDS written before run
+5c's final database and failed LVS on 12,045 missing wires; it was stopped, and the run above
+replaced it. runs/signoff.csv holds the slice's figures from the run above.

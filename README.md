@@ -16,41 +16,36 @@ macros.
 The design is **not signed off**, and release 1.0 is not marked. Both levels
 are built at 1.30 ns, the frozen revision's period, through clock tree,
 routing, the post-route ECO stage, the last hold repair, the final stage's
-threshold swaps, fill, extraction and GDS, and `signoff run` has run in full
-on both. The RTL is frozen (see below). The figures below come from the
-slice's run 4 and the top's run 7, recorded in `runs/` (table in
-`runs/runs.csv`, sign-off figures in `runs/signoff.csv`, recorded from the
-slice's run 4, the top's run 7 and the 800 MHz revision's rounds).
-The slice's run 4 was made by `make` with the flow of commit a73f57b; the
-flow of commit c454adf writes its final database again byte for byte. The
-top's run 7 was made by `make` on the slice's run 4 views as written by the
-flow of commit 6e46017: its floorplan and placement are run 6's (flow of
-commit 6e46017), the stages from the clock tree to the last hold repair ran
-with the flow of commit 96b67f3, and its final stage with that of commit
-c454adf. The flow of commit 02f485c writes the slice's views differently
-(see Open), so `make` would now build the top anew.
-The 800 MHz revision's slice round 1 ran by `make eco800` with the flow of
-commit c1f685b on the slice's final database; the top's round on run 7 ran
-by `make top-800` with the flow of commit c454adf on the views of the
-slice's round as commit 6e46017's script wrote them. Both are recorded in
-`runs/eco800.rst`. Figures through the SRAMs rest on their
+threshold swaps, fill, extraction and GDS. The RTL is frozen (see below).
+Runs are recorded in `runs/` (table in `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`).
+
+The flow of commit a8936c2 (ECO stage of slice run 5c) is the current one.
+The slice's run 5c was made by `make` with that ECO stage on run 4's routed
+database (floorplan to detailed route by the flow of commit a73f57b). The
+top's run 8 was made by `make` with the flow of commit b3e8684 on the views
+of slice run 5b, the run before 5c; since 5c changed the slice's views,
+`make` now builds the top anew from its floorplan. The top's last full
+sign-off is that of run 7 (slice run 4 under it). The 800 MHz revision's
+rounds ran on slice run 4 and top run 7 (`runs/eco800.rst`), and have not
+run again on the current databases. Figures through the SRAMs rest on their
 typical-only Liberty and are estimates. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at freeze, slice | 1.30 ns, signed off | setup +4.6 ps, hold +10.5 ps (+16.2 ps at TT): SIGNOFF OPEN, 28 checks pass and electrical (14 slew and 2 capacitance pins) is the only miss | `runs/slice_route.rst`, run 4 |
-| Core clock at freeze, top | 1.30 ns, signed off | setup +10.9 ps, hold +12.9 ps (+14.3 ps at FF, +18.6 ps at TT): SIGNOFF OPEN, 28 checks pass and levels is the only open item, since the slice is not signed off | `runs/top_route.rst`, run 7 |
+| Core clock at freeze, slice | 1.30 ns, signed off | run 5c: setup +5.6 ps, hold +10.7 ps: SIGNOFF OPEN, 27 checks pass and electrical (3 slew pins, 355.4 ps worst) is the only miss | `runs/slice_route.rst`, run 5 |
+| Core clock at freeze, top | 1.30 ns, signed off | run 8: setup +28.7 ps and hold +11.9 ps in the flow, no sign-off run (built on slice run 5b's views, so `make` builds it again). Run 7, the last signed: setup +10.9 ps, hold +12.9 ps, SIGNOFF OPEN with 28 checks passing and levels the only open item, since the slice is not signed off | `runs/top_route.rst`, runs 7 and 8 |
 | Core clock after ECO | 1.25 ns, signed off | not signed off. Slice round 1 on slice run 4: setup -45.4 to +16.1 ps, hold +10.6 ps, SIGNOFF OPEN with 29 checks passing and electrical (6 slew pins) open; top round on run 7: setup -11.9 to +20.1 ps, hold +14.5 ps (flow), sign-off setup +16.8 ps and hold +12.5 ps, SIGNOFF OPEN with 29 checks passing (frozen and mutants among them) and levels the only item left; 0.22 % and 0.02 % of instances touched; flat setup -41.4 ps on 45 endpoints (miss), spread 87.8 ps at slow, flat hold +10.6 ps | `runs/eco800.rst` |
-| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,611 routed | signoff `size`, `runs/slice_route.rst` |
-| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,234 routed | `doc/plan.rst`, `runs/top_route.rst` |
-| Slice utilization | at most 52% | 51.84% routed | `make check-targets` |
-| SLVT share | at most 28% (12% at freeze) | slice 1.10%, top 0.57%, chip 1.00% | same |
-| Skew across the hierarchy | within 100 ps | 87.9 ps at slow, 68.0 ps at fast, over 17,490 clock pins; flat setup +4.3 ps at slow, flat hold +10.5 ps at fast (+11.7 ps in shift mode) | `make flat-timing` |
+| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,613 routed | signoff `size`, `runs/slice_route.rst` |
+| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,233 routed (run 8) | `doc/plan.rst`, `runs/top_route.rst` |
+| Slice utilization | at most 52% | 51.84% routed (run 5c) | `make check-targets` |
+| SLVT share | at most 28% (12% at freeze) | slice 1.10%, top 0.61%, chip 1.01% (slice run 5c, top run 8) | same |
+| Skew across the hierarchy | within 100 ps | 87.2 ps at slow, 76.1 ps at fast, over 17,490 clock pins; flat setup +13.4 ps at slow, flat hold +6.7 ps at fast in both modes (top run 8 on slice run 5b) | `make flat-timing` |
 | Port register skew | 5% of the period | both levels pass | signoff `clocks` |
-| Clock slew | 60 ps at TT | slice 46.0 ps; top 41.8 ps | signoff `clocks` |
-| Static IR drop | 1.0% slice, 1.0% top | slice 0.95%; top 0.64% (worst rail) | signoff `ir` |
-| DRC and LVS | no marker | both levels pass DRC, LVS and routing | signoff `drc`, `lvs`, `routing` |
+| Clock slew | 60 ps at TT | slice 47.3 ps (run 5c); top 41.8 ps (run 7) | signoff `clocks` |
+| Static IR drop | 1.0% slice, 1.0% top | slice 0.95% (run 5c); top 0.64% (run 7, worst rail) | signoff `ir` |
+| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 5c, top run 7) | signoff `drc`, `lvs`, `routing` |
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
 | Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 7's sign-off) | signoff `coverage` |
@@ -62,52 +57,39 @@ typical-only Liberty and are estimates. Every miss stands in
 
 Closed: both levels built to GDS at full size by `make`, with the ECO
 stage and the last hold repair on the path to the final database, and a
-full sign-off run on each. The slice's setup and hold pass at sign-off;
-the top passes every check of its own, slack and electrical among them.
-Every own check of the frozen revision passes (`make own-checks` on run 7):
-flat timing in both modes at both corners, the spread across the hierarchy,
-scan shift, four-state, SLVT, utilization, channels and the selftests.
-Three causes were found and fixed for it: the slice's timing views counted
-the constraints' output load into every output arc (the top read slice 1's
-outputs 25 ps later than flat timing did, and left flat hold at -6.8 ps);
-the routed trunk's legs coupled
-unevenly to the channel's signal wires (slices 1 and 2 came 16 to 21 ps
-late, and the spread read 101.5 to 111.0 ps), which the final stage now
-trims by threshold on the same footprints and wires; and a hold buffer of
-run 7 before slice 3's `issue_ready` pin, whose path the view's
-constraint reads 45 ps short (flat setup -42.4 ps), now SLVT at the final
-stage (`runs/top_route.rst`, runs 6 and 7).
+full sign-off run on each (slice run 5c, top run 7). The slice's setup and
+hold pass at sign-off; the top passes every check of its own, slack and
+electrical among them. Flat timing in both modes at both corners and the
+spread across the hierarchy pass on top run 8 with slice run 5b, as every
+own check did on run 7 (`make own-checks`). The causes found and fixed so
+far: the slice's timing views counted the constraints' output load into
+every output arc; the routed trunk's legs coupled unevenly to the channel's
+signal wires, which the final stage trims by threshold (the trims of run 6
+still held on run 8's route); the ECO stage's legalizer moved unchanged
+cells, whose nets then came back far round (the cause of 12 of run 4's
+slice slew pins and both capacitance pins, `runs/slice_route.rst`, run 5);
+and the test-enable net, which only placement repaired, now gets buffers
+halfway to its far loads in the ECO stage.
 
 Open, each in `signoff/pending` with its cause:
 
-- Slice electrical: 14 pins over the slew limit and 2 over the capacitance
-  limit. Twelve slew pins and both capacitance pins are on mask SRAM
-  write-data nets, which the route takes 126 to 243 um round pins 20 um
-  apart in the channel between the two mask SRAMs: three attempts (two
-  repairs and a route of those nets alone) left them, and the fix is in
-  that channel's floorplan, which takes a new slice run and a new top run
-  on its views. The other two (330 ps) are the SE pins of two clock gates
-  on the mask accumulator's test-enable net, whose cause was not looked
-  into.
-- The top's levels check, which needs the slice's own run to pass.
+- Slice electrical: 3 slew pins over the limit on run 5c (355 ps in the
+  flow's report), all on one mask SRAM write-data net. The ECO's setup
+  repair resized that net's hold buffer, and the ECO's route then took the
+  net 81.9 um round pins 16.8 um apart in the crowded M4 between the mask
+  SRAMs. A route of detoured nets on their own in the last hold repair gave
+  the same wire, since the incremental global route kept their guides.
+- The top's levels check, which needs the slice's own run to pass. The top
+  must also be built again on slice run 5c's views, and signed off.
 - The slice's views: their setup and hold constraints carry neither the
   slice's own derates nor the input slew (45 ps short on run 7's
-  `issue3_ready` path). Flat timing covers it for this database, where
-  the final stage's swap closed that path, but a new top run can put a
-  hold buffer on another such input.
-- The 800 MHz revision: the slice's electrical (6 slew pins: 4 on the same
-  mask SRAM nets, which a timing round can't re-route, and the 2 clock-gate
-  SE pins), so the top's levels check; and flat setup, -41.4 ps on 45
-  endpoints, 44 of them from slice 0's `draining` output, which the top's
-  round read 66 ps early on views written without their output pins'
-  capacitance. The view script keeps that capacitance again from commit
-  02f485c; the top's round has not run again on such views.
-- The views that the top was built on: run 7 was built on the slice's views
-  as the script of commit 6e46017 wrote them, with the output pins'
-  capacitance as 0. Flat timing of the frozen revision, which reads no view,
-  passes, but `make` with the current flow writes the views again and builds
-  the top anew from its floorplan (the trunk trim and the final stage's swap
-  then need measuring again on the new routes).
+  `issue3_ready` path). Flat timing covers it for each database, but a new
+  top run can put a hold buffer on another such input.
+- The 800 MHz revision: its rounds ran on slice run 4 and top run 7 and
+  must run again on the current databases. On those: the slice's
+  electrical (6 slew pins), so the top's levels check; and flat setup,
+  -41.4 ps on 45 endpoints, from views written without their output pins'
+  capacitance, which the view script keeps again from commit 02f485c.
 - Release 1.0 is not marked: `make signoff` has not yet run from a clean
   checkout over both revisions.
 
