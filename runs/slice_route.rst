@@ -659,6 +659,13 @@ failed alone:
    fail slew/func/SS: 3 pins over; worst u_mask_acc/load_slew337/A 0.3554 ns (at most 0.32),
         u_mask_acc/hold1015/Y 0.3526 ns (at most 0.32)
 
+A further try (run 5e, in a separate checkout, not taken into the flow) moved each detoured
+net's driver by one site and back before the last hold repair's route, so that the incremental
+global route would take its nets as changed. It routed 1,790 nets again in 40 minutes, and
+``u_mask_acc/net1015`` came back 81.9 um long once more, as did the other four. So the detour
+is not only the stored guides: the global route of that net in the crowded M4 takes the same
+long path, and the fix is to keep that net's cell unchanged (or its route short) in the ECO stage.
+
 A first sign-off run on this database, in the separate checkout, read a GDS written before run
 5c's final database and failed LVS on 12,045 missing wires; it was stopped, and the run above
 replaced it. runs/signoff.csv holds the slice's figures from the run above.
