@@ -1,17 +1,17 @@
 name,figure,value
 sched_slice,bench_cycles,14507
-sched_slice,cell_area_um2,3672.41
+sched_slice,cell_area_um2,3672.63
 sched_slice,core_area_um2,14563.2
 sched_slice,die_area_um2,14860.4
 sched_slice,excepted_endpoints,0
 sched_slice,exceptions,4
-sched_slice,hold_slack_ns,0.01071
+sched_slice,hold_slack_ns,0.010921
 sched_slice,period_ns,1.3
-sched_slice,power_mw,33.351
-sched_slice,setup_slack_ns,0.005647
+sched_slice,power_mw,33.3513
+sched_slice,setup_slack_ns,0.01259
 sched_slice,synth_cells,22012
 sched_slice,timed_endpoints,16566
-sched_slice,wire_length_um,278595
+sched_slice,wire_length_um,278469
 sched_slice_800,bench_cycles,14507
 sched_slice_800,cell_area_um2,3672.98
 sched_slice_800,core_area_um2,14563.2

@@ -669,3 +669,68 @@ long path, and the fix is to keep that net's cell unchanged (or its route short)
 A first sign-off run on this database, in the separate checkout, read a GDS written before run
 5c's final database and failed LVS on 12,045 missing wires; it was stopped, and the run above
 replaced it. runs/signoff.csv holds the slice's figures from the run above.
+
+Run 6: the tree stage's hold buffers kept through the ECO's repair
+------------------------------------------------------------------
+
+Before this run, run 5c's ``5_route.odb`` and ``5_eco.odb`` were compared cell by cell (an
+OpenROAD session on each, masters listed and joined). The resize of ``hold1015`` that run 5
+put on the ECO's setup repair was ``repair_design``'s: the setup repair resized 14 cells, none of
+them a hold buffer, while ``repair_design`` at its 20 % slew margin resized 21, among them twelve
+mask SRAM write-data hold buffers (``u_mask_acc/hold967`` to ``hold1021``), ten from HB4xp67 to
+HB1xp67 and two to BUFx2. On run 4's routed wires (``5_route.spef``, slow corner) those twelve
+nets' loads read 260.0 to 323.5 ps against the 320 ps limit, so only ``net1021`` was over; the
+other eleven were inside the margin and changed only because of it. Each resized cell's nets are
+routed again, and one of them (``net1015``) came back round the crowded M4.
+
+The ECO stage (flow/lib/eco.tcl) now keeps, where the level's ECO file sets
+``eco_keep_hold_buffers`` (the slice's does, the top's doesn't), every hold buffer and its output
+net from ``repair_design`` and both setup repairs. They are free for the slew split, which takes
+a net that is over its limit on the routed wires and leaves the buffer itself as it is, and for
+the hold repair, which stopped with RSZ-3009 where a load's net was kept (the first start of this
+run, 3 minutes in). The new hold buffers join the kept ones for the last setup repair.
+
+The run started from run 4's routed database, as run 5 did (``make slice-gds slice-abstract``):
+
+- ``repair_design`` resized 9 cells and put 45 buffers on 42 nets (run 5c: 21 and 52 on 50); the
+  slew split took ``net505`` as before and ``u_mask_acc/net1021``'s two loads, each behind its
+  own BUFx4f (16.6 um apart); setup repair resized the same 14 cells and hold repair added 176
+  buffers. 245 cells changed and 2,208 nets were routed again; the ECO route ended with no
+  violation.
+- The ECO's route read setup +12.6 ps and hold +10.1 ps at once on its own extracted wires, with
+  no slew or capacitance miss, so the last hold repair changed no cell.
+- Final database: 26,608 cells, 51.84 % utilization, 1.07 % SLVT, setup +12.6 ps, hold
+  +10.1 ps, no slew or capacitance pin over in the flow's report.
+
+``signoff run signoff/sched_slice.toml -j 8 --record`` on it: electrical passed every pin and
+failed only on its pending row, which had nothing left to hold (``nothing fails under the
+pending row sched_slice:electrical:*: remove the row``). The row was removed and the run
+repeated; its result follows.
+
+The repeated run gave **SIGNOFF PASS** on ``sched_slice``: 28 checks passed (frozen, antenna,
+rebuilt, levels and faults not applicable), among them setup +12.6 ps at SS, hold +10.9 ps at FF,
+electrical with no pin over, clock slew 46.6 ps at TT, skew 74.4 ps, port skew 40.0 ps, IR drop
+0.95 % (VSS at ``u_compactor/g_lane[0].u_bank.u_macro``), DRC, LVS, routing, equivalence and
+mutants. runs/signoff.csv holds the slice's figures from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database
+     - Cells
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Slew pins over (flow)
+     - Sign-off
+   * - run 5c
+     - 26,613
+     - +5.6
+     - +10.2
+     - 3
+     - SIGNOFF OPEN (electrical)
+   * - run 6
+     - 26,608
+     - +12.6
+     - +10.1
+     - 0
+     - SIGNOFF PASS

@@ -51,6 +51,7 @@ proc move_clock_pins_up {pattern levels} {
 
 set clock_moved_nets {}
 set clock_early_registers {}
+set eco_keep_hold_buffers 0
 if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
 }
@@ -68,6 +69,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # The test ports are free for repair_design too, as at placement. Held by case analysis, the
 # test-enable net is constant, and repair leaves it alone.
+# KEPT HOLD BUFFERS
+# With eco_keep_hold_buffers set in the level's ECO file (read above), the hold buffers of the earlier stages
+# and their output nets are kept from repair_design and the setup repair. A resized cell's nets
+# are routed again, and in the slice's crowded M4 such a route can detour: in slice run 5c,
+# repair_design's 20 % slew margin took twelve mask SRAM write-data hold buffers from HB4xp67 to
+# HB1xp67 or BUFx2 on wires whose slew was 260 to 323 ps, and one of their new routes came back
+# 81.9 um long round pins 16.8 um apart, at 355.4 ps. A kept buffer's net that is over its limit
+# on the routed wires is still split by the slew split below, which leaves the buffer as it is.
+# The new hold buffers of the hold repair below join the kept ones for the last setup repair.
+proc keep_hold_buffers {flag} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::hold_cells} continue
+        $inst setDoNotTouch $flag
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            error "keep_hold_buffers: hold buffer [$inst getName] has no output net"
+        }
+        [$output getNet] setDoNotTouch $flag
+        incr count
+    }
+    if {$flag} {
+        if {!$count} {
+            error "keep_hold_buffers: no hold buffer found"
+        }
+        puts "eco: $count hold buffers and their output nets kept from repair"
+    }
+}
+if {$eco_keep_hold_buffers} {
+    keep_hold_buffers 1
+}
+
 global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
@@ -93,6 +126,9 @@ proc slew_violators {} {
     return $violators
 }
 set split_limits {}
+if {$eco_keep_hold_buffers} {
+    keep_hold_buffers 0
+}
 foreach {name limit} [slew_violators] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
@@ -142,12 +178,26 @@ dict for {net_name limit} $split_limits {
         puts "eco: $count loads of $net_name within 5 % of the slew limit split off at $location"
     }
 }
+if {$eco_keep_hold_buffers} {
+    keep_hold_buffers 1
+}
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+# The hold repair only inserts buffers, and stops with RSZ-3009 where a load's net is kept, so the
+# hold buffers are free for it.
+if {$eco_keep_hold_buffers} {
+    keep_hold_buffers 0
+}
 unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations
+if {$eco_keep_hold_buffers} {
+    keep_hold_buffers 1
+}
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+if {$eco_keep_hold_buffers} {
+    keep_hold_buffers 0
+}
 
 # LEGALIZATION
 # Cells that the repair left as they are stay locked, so that only new and resized cells move. A

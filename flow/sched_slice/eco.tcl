@@ -5,3 +5,8 @@
 # Run 3's ECO route took 10.7 ps of the repaired setup back, which a 12 ps setup margin allows for.
 set eco_setup_margin_ps 12
 set eco_hold_margin_ps 12
+
+# The mask SRAM write-data nets run through the crowded M4 of the central region's lower half, where
+# a hold buffer that the ECO resizes can get a detoured route (see the ECO stage's kept hold
+# buffers).
+set eco_keep_hold_buffers 1

@@ -20,9 +20,9 @@ threshold swaps, fill, extraction and GDS. The RTL is frozen (see below).
 Runs are recorded in `runs/` (table in `runs/runs.csv`, sign-off figures in
 `runs/signoff.csv`).
 
-The flow of commit a8936c2 (ECO stage of slice run 5c) is the current one.
-The slice's run 5c was made by `make` with that ECO stage on run 4's routed
-database (floorplan to detailed route by the flow of commit a73f57b). The
+The slice's run 6 was made by `make` with the ECO stage of the commit that
+records it, on run 4's routed database (floorplan to detailed route by the
+flow of commit a73f57b), and is signed off. The
 top's run 8 was made by `make` with the flow of commit b3e8684 on the views
 of slice run 5b, the run before 5c; since 5c changed the slice's views,
 `make` now builds the top anew from its floorplan. The top's last full
@@ -34,18 +34,18 @@ typical-only Liberty and are estimates. Every miss stands in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at freeze, slice | 1.30 ns, signed off | run 5c: setup +5.6 ps, hold +10.7 ps: SIGNOFF OPEN, 27 checks pass and electrical (3 slew pins, 355.4 ps worst) is the only miss | `runs/slice_route.rst`, run 5 |
+| Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (28 checks) | `runs/slice_route.rst`, run 6 |
 | Core clock at freeze, top | 1.30 ns, signed off | run 8: setup +28.7 ps and hold +11.9 ps in the flow, no sign-off run (built on slice run 5b's views, so `make` builds it again). Run 7, the last signed: setup +10.9 ps, hold +12.9 ps, SIGNOFF OPEN with 28 checks passing and levels the only open item, since the slice is not signed off | `runs/top_route.rst`, runs 7 and 8 |
 | Core clock after ECO | 1.25 ns, signed off | not signed off. Slice round 1 on slice run 4: setup -45.4 to +16.1 ps, hold +10.6 ps, SIGNOFF OPEN with 29 checks passing and electrical (6 slew pins) open; top round on run 7: setup -11.9 to +20.1 ps, hold +14.5 ps (flow), sign-off setup +16.8 ps and hold +12.5 ps, SIGNOFF OPEN with 29 checks passing (frozen and mutants among them) and levels the only item left; 0.22 % and 0.02 % of instances touched; flat setup -41.4 ps on 45 endpoints (miss), spread 87.8 ps at slow, flat hold +10.6 ps | `runs/eco800.rst` |
-| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,613 routed | signoff `size`, `runs/slice_route.rst` |
+| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,608 routed (run 6) | signoff `size`, `runs/slice_route.rst` |
 | Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,233 routed (run 8) | `doc/plan.rst`, `runs/top_route.rst` |
-| Slice utilization | at most 52% | 51.84% routed (run 5c) | `make check-targets` |
+| Slice utilization | at most 52% | 51.84% routed (run 6) | `make check-targets` |
 | SLVT share | at most 28% (12% at freeze) | slice 1.10%, top 0.61%, chip 1.01% (slice run 5c, top run 8) | same |
 | Skew across the hierarchy | within 100 ps | 87.2 ps at slow, 76.1 ps at fast, over 17,490 clock pins; flat setup +13.4 ps at slow, flat hold +6.7 ps at fast in both modes (top run 8 on slice run 5b) | `make flat-timing` |
 | Port register skew | 5% of the period | both levels pass | signoff `clocks` |
-| Clock slew | 60 ps at TT | slice 47.3 ps (run 5c); top 41.8 ps (run 7) | signoff `clocks` |
-| Static IR drop | 1.0% slice, 1.0% top | slice 0.95% (run 5c); top 0.64% (run 7, worst rail) | signoff `ir` |
-| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 5c, top run 7) | signoff `drc`, `lvs`, `routing` |
+| Clock slew | 60 ps at TT | slice 46.6 ps (run 6); top 41.8 ps (run 7) | signoff `clocks` |
+| Static IR drop | 1.0% slice, 1.0% top | slice 0.95% (run 6); top 0.64% (run 7, worst rail) | signoff `ir` |
+| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 6, top run 7) | signoff `drc`, `lvs`, `routing` |
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
 | Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 7's sign-off) | signoff `coverage` |
@@ -73,12 +73,6 @@ halfway to its far loads in the ECO stage.
 
 Open, each in `signoff/pending` with its cause:
 
-- Slice electrical: 3 slew pins over the limit on run 5c (355 ps in the
-  flow's report), all on one mask SRAM write-data net. The ECO's setup
-  repair resized that net's hold buffer, and the ECO's route then took the
-  net 81.9 um round pins 16.8 um apart in the crowded M4 between the mask
-  SRAMs. A route of detoured nets on their own in the last hold repair gave
-  the same wire, since the incremental global route kept their guides.
 - The top's levels check, which needs the slice's own run to pass. The top
   must also be built again on slice run 5c's views, and signed off.
 - The slice's views: their setup and hold constraints carry neither the
