@@ -32,7 +32,9 @@ $$($(1)_800_DIR)/final.odb: $$($(1)_800_DIR)/$(ECO800_STAGE).odb flow/lib/eco_fi
 	$$($(1)_800_ENV) STAGE=final $$(OPENROAD) -log $$($(1)_800_DIR)/logs/8_final_shift.log flow/lib/modes.tcl \
 		|| { rm -f $$@; exit 1; }
 
-$$($(1)_800_DIR)/final.def $$($(1)_800_DIR)/final.v $$($(1)_800_DIR)/final.spef: $$($(1)_800_DIR)/final.odb
+# Written by the final stage; the empty recipe as in the frozen flow's rule, so that a GDS made in
+# the same make run follows them.
+$$($(1)_800_DIR)/final.def $$($(1)_800_DIR)/final.v $$($(1)_800_DIR)/final.spef: $$($(1)_800_DIR)/final.odb ;
 
 $$($(1)_800_DIR)/final_%.sdc: $$($(1)_800_DIR)/final.odb $$($(1)_800_DIR)/final.spef flow/lib/constraints.tcl \
 		flow/$(1)/%.sdc

@@ -108,7 +108,10 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/6_final.stamp
 	$$($(1)_ENV) STAGE=final $$(OPENROAD) -log $$($(1)_DIR)/logs/6_final_shift.log flow/lib/modes.tcl \
 		|| { rm -f $$@; exit 1; }
 
-$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb
+# The final stage writes these files too. The empty recipe makes make look at their dates again
+# once the stage has run: with no recipe, it kept the dates from before, and a GDS made in the
+# same make run stayed the old one (the 800 MHz slice round of the frozen slice run 6).
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb ;
 
 runs/$(1)_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$($(1)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log $$($(1)_DIR)/logs/image.log flow/lib/image.tcl

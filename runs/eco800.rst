@@ -201,3 +201,59 @@ timing has the inverter's own output at 641.5 ps, and 16.5 ps of transition wher
 105 ps, so that at the output of the top's first buffer after the pin the view was 66 ps early. With the capacitance kept (commit 02f485c), the top alone reads the worst path at
 -34.3 ps on the same databases, so the round would see and repair it; the round has not run again
 on such views.
+
+Round 1 of the slice on slice run 6
+-----------------------------------
+
+The frozen slice was built again to run 6 (``runs/slice_route.rst``), so the slice's round ran
+again by ``make slice-800 slice-800-abstract`` on run 6's final database, with the settings of
+the first round. At 1250 ps the frozen slice missed setup by 37.4 ps (TNS -1,759.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (frozen, run 6)
+     - After the round
+   * - WNS, slow (ps)
+     - -37.4
+     - +20.1 repaired, +4.7 extracted after its route (sign-off +4.7)
+   * - TNS, slow (ps)
+     - -1,759.1
+     - 0
+   * - hold WNS, fast (ps)
+     - +10.1
+     - +10.1 (sign-off +11.1)
+   * - cells touched (``scripts/eco_count.tcl``)
+     - 
+     - 59 of 26,608 (0.22 %): 7 added, 0 removed, 52 resized (26 threshold swaps), 0 moved
+   * - nets routed again
+     - 
+     - 1,903: 132 of the 59 changed cells, and the kept nets on M2 pin shapes and marked nets
+   * - cell area (um2)
+     - 3,672.63
+     - 3,673.17
+   * - utilization
+     - 51.84 %
+     - 51.84 %
+   * - SLVT share
+     - 1.07 %
+     - 1.19 %
+   * - slew and capacitance misses (flow's count)
+     - 0 and 0
+     - 0 and 0
+
+The round's route took 63 minutes at four threads and left no marker. The route took back
+15.4 ps of the repaired setup (the 20 ps margin allows for it); the worst path is still the
+closed-select family (``u_mask_acc/closed_select[12]`` to ``buffer_bits[147]``). Leakage was not
+measured on this round.
+
+The first ``signoff run signoff/sched_slice_800.toml`` read the GDS of the round on slice run 4:
+``make`` had not streamed the new one, since the rule for the final DEF had no recipe and make
+kept its old date within the run (43,693 wires missing, LVS and DRC failed). The rule has an
+empty recipe now, in both flows. With the GDS streamed again and the electrical pending row
+removed (nothing failed under it), the run gave **SIGNOFF PASS** on ``sched_slice_800``: 29
+checks, among them setup +4.7 ps at SS, hold +11.1 ps at FF, electrical with no pin over (worst
+314.3 ps against 320), frozen (ports, logic, clock tree, pins, pin order and outline unchanged),
+equivalence, clock slew 47.1 ps, skew 74.4 ps, IR 0.97 %, DRC, LVS and mutants. Its figures are
+in runs/signoff.csv.

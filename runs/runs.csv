@@ -86,3 +86,4 @@ top_eco_12,sched_top,ECO repaired (15 ps hold margin),1300,24233,3422,79.81,29.5
 top_final_12,sched_top,final (extracted; trunk trims of run 6; flat setup +13.4 hold +6.7 spread 87.2),1300,24233,3422,79.81,28.65,0.00,11.93,0,0,top_route.rst
 slice_eco_11,sched_slice,ECO repaired (run 6; hold buffers kept from repair_design and setup repair),1300,26608,,51.84,15.09,0.00,12.01,,0,slice_route.rst
 slice_final_11,sched_slice,final (extracted; run 6; no slew pin; SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.15,0,0,slice_route.rst
+slice800_round_2,sched_slice_800,800 MHz round on slice run 6 (final extracted; SIGNOFF PASS),1250,26615,3673,51.84,4.67,0.00,10.10,0,0,eco800.rst

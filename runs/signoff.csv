@@ -13,18 +13,18 @@ sched_slice,synth_cells,22012
 sched_slice,timed_endpoints,16566
 sched_slice,wire_length_um,278469
 sched_slice_800,bench_cycles,14507
-sched_slice_800,cell_area_um2,3672.98
+sched_slice_800,cell_area_um2,3673.17
 sched_slice_800,core_area_um2,14563.2
 sched_slice_800,die_area_um2,14860.4
 sched_slice_800,excepted_endpoints,0
 sched_slice_800,exceptions,4
-sched_slice_800,hold_slack_ns,0.010586
+sched_slice_800,hold_slack_ns,0.011082
 sched_slice_800,period_ns,1.25
-sched_slice_800,power_mw,34.0924
-sched_slice_800,setup_slack_ns,0.016075
+sched_slice_800,power_mw,34.0887
+sched_slice_800,setup_slack_ns,0.004669
 sched_slice_800,synth_cells,22012
 sched_slice_800,timed_endpoints,16566
-sched_slice_800,wire_length_um,280300
+sched_slice_800,wire_length_um,278502
 sched_top,bench_group_rate,1
 sched_top,bench_workload_end_ns,64920
 sched_top,bench_workload_start_ns,45452
