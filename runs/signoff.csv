@@ -28,19 +28,19 @@ sched_slice_800,wire_length_um,278502
 sched_top,bench_group_rate,1
 sched_top,bench_workload_end_ns,64920
 sched_top,bench_workload_start_ns,45452
-sched_top,cell_area_um2,3422.42
+sched_top,cell_area_um2,3421.87
 sched_top,core_area_um2,79890.7
 sched_top,die_area_um2,80978.2
 sched_top,excepted_endpoints,562
 sched_top,exceptions,16
-sched_top,hold_slack_ns,0.012858
+sched_top,hold_slack_ns,0.01231
 sched_top,max_delays_ns,1.25
 sched_top,period_ns,1.3
-sched_top,power_mw,147.072
-sched_top,setup_slack_ns,0.010894
+sched_top,power_mw,147.066
+sched_top,setup_slack_ns,0.005616
 sched_top,synth_cells,18099
 sched_top,timed_endpoints,16808
-sched_top,wire_length_um,327910
+sched_top,wire_length_um,327679
 sched_top_800,bench_group_rate,1
 sched_top_800,bench_workload_end_ns,63302
 sched_top_800,bench_workload_start_ns,43597

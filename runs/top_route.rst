@@ -1080,3 +1080,75 @@ fast in both modes, and the spread across the hierarchy 87.2 ps at slow and 76.1
 route, and no input of slice 3 needed the SLVT swap of run 7. No ``signoff run`` was made on this
 database: the slice under it changed again before one could run (slice run 5c), so ``make`` builds
 the top anew on run 5c's views.
+
+Run 9: the top on slice run 6
+-----------------------------
+
+Run 9 ran by ``make all`` with the flow of commit 54967c2 on the views of slice run 6, the signed
+slice, from the floorplan on. The top's own ECO settings are unchanged (``eco_keep_hold_buffers``
+is the slice's alone), and the final stage applied run 6's trunk trims (``final_vt.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - clock tree
+     - 23,306
+     - 79.69 %
+     - +4.1
+     - 0
+     - +6.6
+   * - global route, repaired
+     - 23,759
+     - 79.75 %
+     - +7.9
+     - 0
+     - +10.1
+   * - detailed route, extracted
+     - 23,759
+     - 79.75 %
+     - -31.6
+     - -168
+     - -15.5
+   * - ECO, repaired
+     - 24,227
+     - 79.81 %
+     - +8.6
+     - 0
+     - +15.0
+   * - final, extracted
+     - 24,227
+     - 79.81 %
+     - +7.3
+     - 0
+     - +12.3
+
+Global route ended with no overflow, and the detailed route (42 minutes at eight threads) and the
+ECO route with no marker. The last hold repair changed nothing. The ECO's setup repair stopped at
++8.6 ps against its 5 ps margin (run 8: +29.5 ps), and the final database has no slew or
+capacitance pin over in the flow's report.
+
+``make flat-timing`` on this top and slice run 6 passed in both modes at both corners: setup
++14.6 ps at slow in the functional mode (+725.0 ps in shift mode), hold +7.4 ps at fast in both
+modes (+10.4 ps at slow), and the spread across the hierarchy 85.8 ps at slow (slice 0 first at
+493.2 ps, slice 1 last at 579.1 ps) and 74.8 ps at fast. Run 6's trunk trims still hold on this
+route. ``make own-checks`` passed every check and selftest (scan shift through all 8 slice and
+40 top chains, four-state on the RTL, synthesized and final netlists, SLVT 1.07 % in the slice,
+0.59 % in the top and 0.99 % over the chip, slice utilization 51.84 %, channels 6.3, 7.6 and
+7.3 um).
+
+``signoff run signoff/sched_top.toml -j 8 --record`` (by hand, ``YOSYS_MAX_THREADS=1``), with
+the pending row for the levels check removed, since the slice's run 6 passes, gave **SIGNOFF
+PASS** on ``sched_top``: 29 checks, among them setup +5.6 ps at SS (``esync_in_valid`` into the
+period-table SRAM's address), hold +12.3 ps at FF, electrical with no pin over, clock slew
+34.2 ps, skew 27.8 ps, port skew 13.6 ps, IR 0.64 % (VDD at the period-table SRAM; the map is
+runs/sched_top_ir.png), DRC, LVS, routing, levels (the slice's run says PASS), equivalence,
+coverage (99.2 % of lines, 98.4 % of branches), mutants (30 of 30, 20 of 20) and gate-level
+simulation. A first start of this run, with the levels row still in place, was stopped after
+ten minutes with every check so far passing. runs/signoff.csv holds the top's figures from the
+run above.

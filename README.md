@@ -13,77 +13,74 @@ macros.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not marked. Both levels
-are built at 1.30 ns, the frozen revision's period, through clock tree,
-routing, the post-route ECO stage, the last hold repair, the final stage's
-threshold swaps, fill, extraction and GDS. The RTL is frozen (see below).
-Runs are recorded in `runs/` (table in `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`).
+The frozen revision (770 MHz, 1.30 ns) is **signed off** at both levels:
+`signoff run` gives SIGNOFF PASS on `sched_slice` (slice run 6) and on
+`sched_top` (top run 9, built on slice run 6's views), and every own check
+passes on them (`make own-checks`). Those runs were made by hand on the
+databases that `make` built with the flow of commit 9418677; the figures
+below come from them and are recorded in `runs/signoff.csv`. Release 1.0 is
+not marked: `make signoff` has not yet run from a clean checkout, and the
+800 MHz revision is not signed off at the top (see below). Runs are
+recorded in `runs/` (table in `runs/runs.csv`).
 
-The slice's run 6 was made by `make` with the ECO stage of the commit that
-records it, on run 4's routed database (floorplan to detailed route by the
-flow of commit a73f57b), and is signed off. The
-top's run 8 was made by `make` with the flow of commit b3e8684 on the views
-of slice run 5b, the run before 5c; since 5c changed the slice's views,
-`make` now builds the top anew from its floorplan. The top's last full
-sign-off is that of run 7 (slice run 4 under it). The 800 MHz revision's
-rounds ran on slice run 4 and top run 7 (`runs/eco800.rst`), and have not
-run again on the current databases. Figures through the SRAMs rest on their
-typical-only Liberty and are estimates. Every miss stands in
-`signoff/pending` with its figure and cause.
+The slice's run 6 was made by `make` with the ECO stage of commit 54967c2
+on run 4's routed database (floorplan to detailed route by the flow of
+commit a73f57b); the top's run 9 by `make all` from its floorplan on. The
+800 MHz revision's slice round ran on slice run 6 and is SIGNOFF PASS; its
+top round on top run 9 is recorded in `runs/eco800.rst`. Figures through the
+SRAMs rest on their typical-only Liberty and are estimates. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (28 checks) | `runs/slice_route.rst`, run 6 |
-| Core clock at freeze, top | 1.30 ns, signed off | run 8: setup +28.7 ps and hold +11.9 ps in the flow, no sign-off run (built on slice run 5b's views, so `make` builds it again). Run 7, the last signed: setup +10.9 ps, hold +12.9 ps, SIGNOFF OPEN with 28 checks passing and levels the only open item, since the slice is not signed off | `runs/top_route.rst`, runs 7 and 8 |
+| Core clock at freeze, top | 1.30 ns, signed off | run 9: setup +5.6 ps, hold +12.3 ps: **SIGNOFF PASS** (29 checks, levels among them) | `runs/top_route.rst`, run 9 |
 | Core clock after ECO | 1.25 ns, signed off | not signed off. Slice round 1 on slice run 4: setup -45.4 to +16.1 ps, hold +10.6 ps, SIGNOFF OPEN with 29 checks passing and electrical (6 slew pins) open; top round on run 7: setup -11.9 to +20.1 ps, hold +14.5 ps (flow), sign-off setup +16.8 ps and hold +12.5 ps, SIGNOFF OPEN with 29 checks passing (frozen and mutants among them) and levels the only item left; 0.22 % and 0.02 % of instances touched; flat setup -41.4 ps on 45 endpoints (miss), spread 87.8 ps at slow, flat hold +10.6 ps | `runs/eco800.rst` |
 | Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,608 routed (run 6) | signoff `size`, `runs/slice_route.rst` |
-| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,233 routed (run 8) | `doc/plan.rst`, `runs/top_route.rst` |
+| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,227 routed (run 9) | `doc/plan.rst`, `runs/top_route.rst` |
 | Slice utilization | at most 52% | 51.84% routed (run 6) | `make check-targets` |
-| SLVT share | at most 28% (12% at freeze) | slice 1.10%, top 0.61%, chip 1.01% (slice run 5c, top run 8) | same |
-| Skew across the hierarchy | within 100 ps | 87.2 ps at slow, 76.1 ps at fast, over 17,490 clock pins; flat setup +13.4 ps at slow, flat hold +6.7 ps at fast in both modes (top run 8 on slice run 5b) | `make flat-timing` |
+| SLVT share | at most 28% (12% at freeze) | slice 1.07%, top 0.59%, chip 0.99% (slice run 6, top run 9) | same |
+| Skew across the hierarchy | within 100 ps | 85.8 ps at slow, 74.8 ps at fast, over 17,490 clock pins; flat setup +14.6 ps at slow, flat hold +7.4 ps at fast in both modes (top run 9 on slice run 6) | `make flat-timing` |
 | Port register skew | 5% of the period | both levels pass | signoff `clocks` |
-| Clock slew | 60 ps at TT | slice 46.6 ps (run 6); top 41.8 ps (run 7) | signoff `clocks` |
-| Static IR drop | 1.0% slice, 1.0% top | slice 0.95% (run 6); top 0.64% (run 7, worst rail) | signoff `ir` |
-| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 6, top run 7) | signoff `drc`, `lvs`, `routing` |
+| Clock slew | 60 ps at TT | slice 46.6 ps (run 6); top 34.2 ps (run 9) | signoff `clocks` |
+| Static IR drop | 1.0% slice, 1.0% top | slice 0.95% (run 6); top 0.64% (run 9, worst rail) | signoff `ir` |
+| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 6, top run 9) | signoff `drc`, `lvs`, `routing` |
 | Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
-| Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 7's sign-off) | signoff `coverage` |
+| Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 9's sign-off) | signoff `coverage` |
 | Mutants, slice | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 with the slice's own bench (`tb/sched_slice_tb.sv`) | signoff `mutants` |
-| Mutants, top | same | passes in run 7's sign-off | same |
-| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most, top 40 chains in all; every chain shifts on the final netlists | `make scan-shift-final` |
+| Mutants, top | same | 30 of 30, 20 of 20 (run 9's sign-off) | same |
+| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most, top 40 chains in all; every chain shifts on the final netlists (slice run 6, top run 9) | `make scan-shift-final` |
 | No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
 
-Closed: both levels built to GDS at full size by `make`, with the ECO
-stage and the last hold repair on the path to the final database, and a
-full sign-off run on each (slice run 5c, top run 7). The slice's setup and
-hold pass at sign-off; the top passes every check of its own, slack and
-electrical among them. Flat timing in both modes at both corners and the
-spread across the hierarchy pass on top run 8 with slice run 5b, as every
-own check did on run 7 (`make own-checks`). The causes found and fixed so
-far: the slice's timing views counted the constraints' output load into
-every output arc; the routed trunk's legs coupled unevenly to the channel's
-signal wires, which the final stage trims by threshold (the trims of run 6
-still held on run 8's route); the ECO stage's legalizer moved unchanged
-cells, whose nets then came back far round (the cause of 12 of run 4's
-slice slew pins and both capacitance pins, `runs/slice_route.rst`, run 5);
-and the test-enable net, which only placement repaired, now gets buffers
-halfway to its far loads in the ECO stage.
+Closed: the frozen revision at both levels. Both are built to GDS at full
+size by `make`, with the ECO stage and the last hold repair on the path to
+the final database, and each has a SIGNOFF PASS (slice run 6, top run 9).
+Flat timing in both modes at both corners, the spread across the hierarchy,
+scan shift, four-state, SLVT, utilization and channels pass on them
+(`make own-checks`). The causes found and fixed on the way: the slice's
+timing views counted the constraints' output load into every output arc;
+the routed trunk's legs coupled unevenly to the channel's signal wires,
+which the final stage trims by threshold (the trims of run 6 still hold on
+run 9's route); the ECO stage's legalizer moved unchanged cells, whose nets
+then came back far round; the test-enable net, which only placement
+repaired, now gets buffers halfway to its far loads in the ECO stage; and
+the ECO stage's `repair_design` resized the slice's write-data hold
+buffers inside its slew margin, whose nets were then routed round the
+crowded M4 between the mask SRAMs, so the slice's ECO stage now keeps hold
+buffers from that repair (`runs/slice_route.rst`, runs 5 and 6).
 
-Open, each in `signoff/pending` with its cause:
+Open:
 
-- The top's levels check, which needs the slice's own run to pass. The top
-  must also be built again on slice run 5c's views, and signed off.
 - The slice's views: their setup and hold constraints carry neither the
   slice's own derates nor the input slew (45 ps short on run 7's
   `issue3_ready` path). Flat timing covers it for each database, but a new
   top run can put a hold buffer on another such input.
-- The 800 MHz revision: its rounds ran on slice run 4 and top run 7 and
-  must run again on the current databases. On those: the slice's
-  electrical (6 slew pins), so the top's levels check; and flat setup,
-  -41.4 ps on 45 endpoints, from views written without their output pins'
-  capacitance, which the view script keeps again from commit 02f485c.
+- The 800 MHz revision at the top: its round on top run 9, its sign-off,
+  flat timing at 1.25 ns (`flat_timing_setup_800` in `signoff/pending`,
+  from the round on top run 7) and `make own-checks-800`
+  (`runs/eco800.rst`).
 - Release 1.0 is not marked: `make signoff` has not yet run from a clean
   checkout over both revisions.
 
