@@ -257,3 +257,65 @@ checks, among them setup +4.7 ps at SS, hold +11.1 ps at FF, electrical with no 
 314.3 ps against 320), frozen (ports, logic, clock tree, pins, pin order and outline unchanged),
 equivalence, clock slew 47.1 ps, skew 74.4 ps, IR 0.97 %, DRC, LVS and mutants. Its figures are
 in runs/signoff.csv.
+
+Round 1 of the top on top run 9
+-------------------------------
+
+The frozen top was built again to run 9 (``runs/top_route.rst``), so the top's round ran again by
+``make top-800`` on run 9's final database, with the views written from the slice's round on
+slice run 6 by the current view script (output pins' capacitance kept, one corner a session; the
+slice's LEF again came out as the frozen one). The settings are those of the rounds above. At
+1250 ps the frozen top missed setup by 17.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (frozen, run 9)
+     - After the round
+   * - WNS, slow (ps)
+     - -17.7
+     - +21.3 repaired, +20.9 extracted after its route (sign-off +19.3)
+   * - TNS, slow (ps)
+     - -17.7
+     - 0
+   * - hold WNS, fast (ps)
+     - +11.8
+     - +11.9 (sign-off +11.9)
+   * - cells touched (``scripts/eco_count.tcl``)
+     - 
+     - 16 of 24,227 (0.07 %): 1 added (a hold buffer at the period-table SRAM's ``addr_in[2]``),
+       0 removed, 15 resized (12 threshold swaps), 0 moved
+   * - nets routed again
+     - 
+     - 1,635: 28 of the changed cells, and the kept nets on M2 pin shapes and marked nets
+   * - cell area (um2)
+     - 3,421.87
+     - 3,421.98
+   * - utilization of the top's region
+     - 79.81 %
+     - 79.81 %
+   * - SLVT share (top)
+     - 0.59 %
+     - 0.65 %
+
+The round's route took 34 minutes at eight threads and left no marker. ``signoff run
+signoff/sched_top_800.toml -j 6 --record`` (by hand, ``YOSYS_MAX_THREADS=1``) gave **SIGNOFF
+PASS** on ``sched_top_800``: 30 checks, among them setup +19.3 ps at SS (``scan_in[24]`` into
+slice 3), hold +11.9 ps at FF, frozen (ports, logic, clock tree, pins, pin order and outline
+unchanged), equivalence, electrical, clock slew 34.2 ps, skew 28.4 ps, IR 0.66 %, DRC, LVS,
+levels (the slice round's run says PASS) and mutants. The mutants check passed at 30 of 30 and
+19 of 20 control mutants: survivor 108, ``last_taken`` stuck at 1 in ``~list_open |
+last_taken`` (``rtl/sched_compactor.sv`` line 35, slice 3's ``scan_start``), which lets a
+closed list start its scan while the previous list's last beat is still untaken. The top's bench
+does not catch it; it needs a better test (not written yet). Its figures are in
+runs/signoff.csv.
+
+``make own-checks-800`` passed every check: flat setup +2.8 ps at slow and flat hold +5.4 ps at
+fast in both modes (+721.8 ps of shift setup), the spread across the hierarchy 85.9 ps at slow
+and 74.8 ps at fast, scan shift on all chains, four-state on the final netlists, SLVT 1.19 % in
+the slice, 0.65 % in the top and 1.09 % over the chip, slice utilization 51.84 %, channels, and
+the touched count (slice 0.22 %, top 0.07 %). The flat setup miss of the round on top run 7
+(-41.4 ps) is gone: this round read the slices' output pins with their wire, and the worst flat
+path is now ``scan_in[24]`` into slice 3's mask accumulator (``buffer_bits[397]``), so every
+path from slice 0's ``draining`` register has at least +2.8 ps.

@@ -44,16 +44,16 @@ sched_top,wire_length_um,327679
 sched_top_800,bench_group_rate,1
 sched_top_800,bench_workload_end_ns,63302
 sched_top_800,bench_workload_start_ns,43597
-sched_top_800,cell_area_um2,3422.64
+sched_top_800,cell_area_um2,3421.98
 sched_top_800,core_area_um2,79890.7
 sched_top_800,die_area_um2,80978.2
 sched_top_800,excepted_endpoints,562
 sched_top_800,exceptions,16
-sched_top_800,hold_slack_ns,0.012503
+sched_top_800,hold_slack_ns,0.011882
 sched_top_800,max_delays_ns,1.25
 sched_top_800,period_ns,1.25
-sched_top_800,power_mw,150.398
-sched_top_800,setup_slack_ns,0.016826
+sched_top_800,power_mw,150.387
+sched_top_800,setup_slack_ns,0.019258
 sched_top_800,synth_cells,18099
 sched_top_800,timed_endpoints,16808
-sched_top_800,wire_length_um,327948
+sched_top_800,wire_length_um,327703

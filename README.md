@@ -13,29 +13,32 @@ macros.
 
 ## Status
 
-The frozen revision (770 MHz, 1.30 ns) is **signed off** at both levels:
-`signoff run` gives SIGNOFF PASS on `sched_slice` (slice run 6) and on
-`sched_top` (top run 9, built on slice run 6's views), and every own check
-passes on them (`make own-checks`). Those runs were made by hand on the
-databases that `make` built with the flow of commit 9418677; the figures
-below come from them and are recorded in `runs/signoff.csv`. Release 1.0 is
-not marked: `make signoff` has not yet run from a clean checkout, and the
-800 MHz revision is not signed off at the top (see below). Runs are
-recorded in `runs/` (table in `runs/runs.csv`).
+Both revisions are **signed off** at both levels, and release 1.0 is not
+marked yet. `signoff run` gives SIGNOFF PASS on `sched_slice` (slice run 6)
+and `sched_top` (top run 9, built on slice run 6's views) at 1.30 ns, and on
+`sched_slice_800` and `sched_top_800` (the 800 MHz timing rounds on those
+databases) at 1.25 ns; every own check passes on both revisions
+(`make own-checks`, `make own-checks-800`). These runs were made by hand on
+the databases that `make` built with the flow of commit 54967c2 (the make
+rule changed in commit 9418677 changes no result); the figures below come
+from them and are recorded in `runs/signoff.csv`. The frozen revision's
+half of `make signoff` (`make all`, `signoff run` on both levels, `make
+own-checks`) also passed from a clean checkout of commit 69dc610 on the same
+build. Release 1.0 waits for one `make signoff` over both revisions from a
+clean checkout. Runs are recorded in `runs/` (table in `runs/runs.csv`).
 
 The slice's run 6 was made by `make` with the ECO stage of commit 54967c2
 on run 4's routed database (floorplan to detailed route by the flow of
-commit a73f57b); the top's run 9 by `make all` from its floorplan on. The
-800 MHz revision's slice round ran on slice run 6 and is SIGNOFF PASS; its
-top round on top run 9 is recorded in `runs/eco800.rst`. Figures through the
-SRAMs rest on their typical-only Liberty and are estimates. Every miss
-stands in `signoff/pending` with its figure and cause.
+commit a73f57b); the top's run 9 by `make all` from its floorplan on; the
+rounds by `make slice-800` and `make top-800`. Figures through the SRAMs
+rest on their typical-only Liberty and are estimates. `signoff/pending` is
+empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (28 checks) | `runs/slice_route.rst`, run 6 |
 | Core clock at freeze, top | 1.30 ns, signed off | run 9: setup +5.6 ps, hold +12.3 ps: **SIGNOFF PASS** (29 checks, levels among them) | `runs/top_route.rst`, run 9 |
-| Core clock after ECO | 1.25 ns, signed off | not signed off. Slice round 1 on slice run 4: setup -45.4 to +16.1 ps, hold +10.6 ps, SIGNOFF OPEN with 29 checks passing and electrical (6 slew pins) open; top round on run 7: setup -11.9 to +20.1 ps, hold +14.5 ps (flow), sign-off setup +16.8 ps and hold +12.5 ps, SIGNOFF OPEN with 29 checks passing (frozen and mutants among them) and levels the only item left; 0.22 % and 0.02 % of instances touched; flat setup -41.4 ps on 45 endpoints (miss), spread 87.8 ps at slow, flat hold +10.6 ps | `runs/eco800.rst` |
+| Core clock after ECO | 1.25 ns, signed off | slice round on slice run 6: setup +4.7 ps, hold +11.1 ps, **SIGNOFF PASS** (29 checks); top round on top run 9: setup +19.3 ps, hold +11.9 ps, **SIGNOFF PASS** (30 checks, frozen and levels among them); 0.22 % and 0.07 % of instances touched; flat setup +2.8 ps at slow, flat hold +5.4 ps at fast, spread 85.9 ps (`make own-checks-800`) | `runs/eco800.rst` |
 | Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,608 routed (run 6) | signoff `size`, `runs/slice_route.rst` |
 | Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,227 routed (run 9) | `doc/plan.rst`, `runs/top_route.rst` |
 | Slice utilization | at most 52% | 51.84% routed (run 6) | `make check-targets` |
@@ -69,20 +72,25 @@ repaired, now gets buffers halfway to its far loads in the ECO stage; and
 the ECO stage's `repair_design` resized the slice's write-data hold
 buffers inside its slew margin, whose nets were then routed round the
 crowded M4 between the mask SRAMs, so the slice's ECO stage now keeps hold
-buffers from that repair (`runs/slice_route.rst`, runs 5 and 6).
+buffers from that repair (`runs/slice_route.rst`, runs 5 and 6). The 800
+MHz revision's rounds on those databases pass their sign-off and own
+checks, and the flat setup miss of the round on top run 7 is gone
+(`runs/eco800.rst`).
 
 Open:
 
+- The top's mutants check on the 800 MHz configuration's draw left one
+  control mutant (19 of 20, the check passes at 70 %): `last_taken` stuck
+  at 1 in the compactor's `scan_start` (slice 3), which lets a closed list
+  start its scan while the previous list's last beat is untaken. The top's
+  bench needs a test that holds a list's last beat while the next list
+  closes; it is not written yet (`runs/eco800.rst`).
 - The slice's views: their setup and hold constraints carry neither the
   slice's own derates nor the input slew (45 ps short on run 7's
   `issue3_ready` path). Flat timing covers it for each database, but a new
   top run can put a hold buffer on another such input.
-- The 800 MHz revision at the top: its round on top run 9, its sign-off,
-  flat timing at 1.25 ns (`flat_timing_setup_800` in `signoff/pending`,
-  from the round on top run 7) and `make own-checks-800`
-  (`runs/eco800.rst`).
 - Release 1.0 is not marked: `make signoff` has not yet run from a clean
-  checkout over both revisions.
+  checkout over both revisions in one run.
 
 ### RTL freeze
 
