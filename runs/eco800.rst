@@ -308,8 +308,13 @@ levels (the slice round's run says PASS) and mutants. The mutants check passed a
 19 of 20 control mutants: survivor 108, ``last_taken`` stuck at 1 in ``~list_open |
 last_taken`` (``rtl/sched_compactor.sv`` line 35, slice 3's ``scan_start``), which lets a
 closed list start its scan while the previous list's last beat is still untaken. The top's bench
-does not catch it; it needs a better test (not written yet). Its figures are in
-runs/signoff.csv.
+held such a list only in slice 0. Its ``drain`` test now ends with slice 3 holding its open
+list's last beats (``READY_UNTIL`` down to one beat a lane) until a second list has closed
+behind it, then releasing both. With that test, ``signoff run`` on both top configurations ran
+again in full (by hand, ``-j 6 --record``): ``sched_top_800`` SIGNOFF PASS with 30 of 30 and 20
+of 20 mutants caught, and ``sched_top`` SIGNOFF PASS with 30 of 30 and 20 of 20, every other
+figure as before (setup +19.3 and +5.6 ps, hold +11.9 and +12.3 ps, coverage 99.2 % of lines and
+98.4 % of branches). The figures are in runs/signoff.csv.
 
 ``make own-checks-800`` passed every check: flat setup +2.8 ps at slow and flat hold +5.4 ps at
 fast in both modes (+721.8 ps of shift setup), the spread across the hierarchy 85.9 ps at slow

@@ -1938,6 +1938,7 @@ module sched_tb;
     // TEST: DRAINING
     task automatic test_drain();
       bit [BLOCKS-1:0] full = '1;
+      int target;
       bit [31:0] data;
       int waited;
 
@@ -2011,6 +2012,29 @@ module sched_tb;
         ready_percent[k] = 60 + 10 * k;
       end
       run_edges(3, "full lists");
+
+      // Slice 3 holds its open list's last beats while the next list closes behind it: the
+      // closed list's scan must wait until the open list's last beat is taken.
+      ready_mode[3] = READY_LOW;
+      target = gos_taken + 2;
+      link_budget = 2;
+      start_scheduler();
+      waited = 0;
+      while (model.lists[3].size() == 0) begin
+        @(posedge core_clk);
+        if (++waited > IDLE_TIMEOUT) fail("no list in slice 3 after the scheduler started");
+      end
+      ready_until_remaining[3] = 1;
+      ready_mode[3] = READY_UNTIL;
+      wait_gos(target, "slice 3 holding a list's last beats");
+      waited = 0;
+      while (model.lists[3].size() < 2 || ready_mode[3] != READY_LOW) begin
+        @(posedge core_clk);
+        if (++waited > IDLE_TIMEOUT) fail("slice 3 did not hold its first list's last beats behind a second list");
+      end
+      wait_core(100);
+      ready_mode[3] = READY_HIGH;
+      stop_scheduler("slice 3 holding a list's last beats");
       check_recent_trace(8);
       check_counters();
     endtask

@@ -52,7 +52,7 @@ empty.
 | Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
 | Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 9's sign-off) | signoff `coverage` |
 | Mutants, slice | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 with the slice's own bench (`tb/sched_slice_tb.sv`) | signoff `mutants` |
-| Mutants, top | same | 30 of 30, 20 of 20 (run 9's sign-off) | same |
+| Mutants, top | same | 30 of 30, 20 of 20 on both top configurations (run 9 and its round; the 800 MHz draw's one survivor, `last_taken` in the compactor's `scan_start`, is caught since the `drain` test holds slice 3's last beats) | same |
 | Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most, top 40 chains in all; every chain shifts on the final netlists (slice run 6, top run 9) | `make scan-shift-final` |
 | No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
@@ -75,16 +75,12 @@ crowded M4 between the mask SRAMs, so the slice's ECO stage now keeps hold
 buffers from that repair (`runs/slice_route.rst`, runs 5 and 6). The 800
 MHz revision's rounds on those databases pass their sign-off and own
 checks, and the flat setup miss of the round on top run 7 is gone
-(`runs/eco800.rst`).
+(`runs/eco800.rst`). The top's sign-off runs of both revisions were made
+again after the `drain` test gained slice 3's held list (commit that
+records it), with the same figures.
 
 Open:
 
-- The top's mutants check on the 800 MHz configuration's draw left one
-  control mutant (19 of 20, the check passes at 70 %): `last_taken` stuck
-  at 1 in the compactor's `scan_start` (slice 3), which lets a closed list
-  start its scan while the previous list's last beat is untaken. The top's
-  bench needs a test that holds a list's last beat while the next list
-  closes; it is not written yet (`runs/eco800.rst`).
 - The slice's views: their setup and hold constraints carry neither the
   slice's own derates nor the input slew (45 ps short on run 7's
   `issue3_ready` path). Flat timing covers it for each database, but a new
