@@ -13,32 +13,33 @@ macros.
 
 ## Status
 
-Both revisions are **signed off** at both levels, and release 1.0 is not
-marked yet. `signoff run` gives SIGNOFF PASS on `sched_slice` (slice run 6)
-and `sched_top` (top run 9, built on slice run 6's views) at 1.30 ns, and on
-`sched_slice_800` and `sched_top_800` (the 800 MHz timing rounds on those
-databases) at 1.25 ns; every own check passes on both revisions
-(`make own-checks`, `make own-checks-800`). These runs were made by hand on
-the databases that `make` built with the flow of commit 54967c2 (the make
-rule changed in commit 9418677 changes no result); the figures below come
-from them and are recorded in `runs/signoff.csv`. The frozen revision's
-half of `make signoff` (`make all`, `signoff run` on both levels, `make
-own-checks`) also passed from a clean checkout of commit 69dc610 on the same
-build. Release 1.0 waits for one `make signoff` over both revisions from a
-clean checkout. Runs are recorded in `runs/` (table in `runs/runs.csv`).
+**Release 1.0 is commit 5d76bf5.** One `make signoff` on a clean checkout
+of that commit passed (exit 0, 87 min 44 s, on 2026-12-26; rebuilt no
+stage, since its build folder held the results below): `signoff run` gives
+SIGNOFF PASS on `sched_slice` (slice run 6) and `sched_top` (top run 9,
+built on slice run 6's views) at 1.30 ns, and on `sched_slice_800` and
+`sched_top_800` (the 800 MHz timing rounds on those databases) at 1.25 ns,
+and every own check passes on both revisions (`make own-checks`, `make
+own-checks-800`). Both revisions are signed off at both levels. The
+figures below come from that run (`runs/release.rst`); they equal those of
+the by-hand sign-off runs on the same databases recorded in
+`runs/signoff.csv`, which the run's `record` check compared.
 
-The slice's run 6 was made by `make` with the ECO stage of commit 54967c2
+The databases were built by the flow of commit 54967c2 (the later commits
+up to 5d76bf5 change a make rule, which changes no result, and the top's
+bench): the slice's run 6 by `make` with the ECO stage of commit 54967c2
 on run 4's routed database (floorplan to detailed route by the flow of
 commit a73f57b); the top's run 9 by `make all` from its floorplan on; the
-rounds by `make slice-800` and `make top-800`. Figures through the SRAMs
-rest on their typical-only Liberty and are estimates. `signoff/pending` is
-empty.
+rounds by `make slice-800` and `make top-800`. A rebuild from an empty
+build folder has not run in one piece. Figures through the SRAMs rest on
+their typical-only Liberty and are estimates. `signoff/pending` is empty.
+Runs are recorded in `runs/` (table in `runs/runs.csv`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (28 checks) | `runs/slice_route.rst`, run 6 |
-| Core clock at freeze, top | 1.30 ns, signed off | run 9: setup +5.6 ps, hold +12.3 ps: **SIGNOFF PASS** (29 checks, levels among them) | `runs/top_route.rst`, run 9 |
-| Core clock after ECO | 1.25 ns, signed off | slice round on slice run 6: setup +4.7 ps, hold +11.1 ps, **SIGNOFF PASS** (29 checks); top round on top run 9: setup +19.3 ps, hold +11.9 ps, **SIGNOFF PASS** (30 checks, frozen and levels among them); 0.22 % and 0.07 % of instances touched; flat setup +2.8 ps at slow, flat hold +5.4 ps at fast, spread 85.9 ps (`make own-checks-800`) | `runs/eco800.rst` |
+| Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (29 checks) | `runs/release.rst`, `runs/slice_route.rst`, run 6 |
+| Core clock at freeze, top | 1.30 ns, signed off | run 9: setup +5.6 ps, hold +12.3 ps: **SIGNOFF PASS** (30 checks, levels among them) | `runs/release.rst`, `runs/top_route.rst`, run 9 |
+| Core clock after ECO | 1.25 ns, signed off | slice round on slice run 6: setup +4.7 ps, hold +11.1 ps, **SIGNOFF PASS** (30 checks); top round on top run 9: setup +19.3 ps, hold +11.9 ps, **SIGNOFF PASS** (31 checks, frozen and levels among them); 0.22 % and 0.07 % of instances touched; flat setup +2.8 ps at slow, flat hold +5.4 ps at fast, spread 85.9 ps (`make own-checks-800`) | `runs/release.rst`, `runs/eco800.rst` |
 | Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,608 routed (run 6) | signoff `size`, `runs/slice_route.rst` |
 | Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,227 routed (run 9) | `doc/plan.rst`, `runs/top_route.rst` |
 | Slice utilization | at most 52% | 51.84% routed (run 6) | `make check-targets` |
@@ -57,7 +58,8 @@ empty.
 | No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
 
-Closed: the frozen revision at both levels. Both are built to GDS at full
+Closed: both revisions at both levels, and release 1.0
+(`runs/release.rst`). The frozen revision's levels are built to GDS at full
 size by `make`, with the ECO stage and the last hold repair on the path to
 the final database, and each has a SIGNOFF PASS (slice run 6, top run 9).
 Flat timing in both modes at both corners, the spread across the hierarchy,
@@ -76,8 +78,8 @@ buffers from that repair (`runs/slice_route.rst`, runs 5 and 6). The 800
 MHz revision's rounds on those databases pass their sign-off and own
 checks, and the flat setup miss of the round on top run 7 is gone
 (`runs/eco800.rst`). The top's sign-off runs of both revisions were made
-again after the `drain` test gained slice 3's held list (commit that
-records it), with the same figures.
+again after the `drain` test gained slice 3's held list (commit 5d76bf5),
+with the same figures.
 
 Open:
 
@@ -85,8 +87,13 @@ Open:
   slice's own derates nor the input slew (45 ps short on run 7's
   `issue3_ready` path). Flat timing covers it for each database, but a new
   top run can put a hold buffer on another such input.
-- Release 1.0 is not marked: `make signoff` has not yet run from a clean
-  checkout over both revisions in one run.
+- Thin setup margins, none of them failing: the top's sign-off setup is
+  +5.6 ps at 1.30 ns (`esync_in_valid` into the period-table SRAM's
+  address), where its ECO stage's setup repair stopped at +8.6 ps; the
+  slice's 800 MHz round has +4.7 ps after its route; flat setup of the 800
+  MHz revision is +2.8 ps.
+- The hold-buffer keep of the ECO stage is set for the slice alone; the
+  top's ECO stage does without it.
 
 ### RTL freeze
 
