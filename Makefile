@@ -45,12 +45,15 @@ bench:
 # since the top's run looks for the slice's passing run), and the project's own checks; then the
 # same for the 800 MHz revision: its rounds, its sign-off runs and count, and its own checks.
 # Every step runs, and the target fails where one fails.
+# The sign-off runs here are release runs: every check runs, and nothing may stand open on a
+# pending list.
+SIGNOFF_RELEASE ?= --release
 signoff: all
 	@status=0; \
-	$(SIGNOFF) run signoff/sched_slice.toml -j 8 || status=1; \
-	$(SIGNOFF) run signoff/sched_top.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/sched_slice.toml $(SIGNOFF_RELEASE) -j 8 || status=1; \
+	$(SIGNOFF) run signoff/sched_top.toml $(SIGNOFF_RELEASE) -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco800-signoff || status=1; \
+	$(MAKE) eco800-signoff SIGNOFF_RUN_FLAGS='$(SIGNOFF_RELEASE)' || status=1; \
 	$(MAKE) own-checks-800 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status

@@ -156,12 +156,14 @@ eco800-count-selftest:
 # The slice first, since the top's run looks for the slice's passing run. Every step runs, and the
 # target fails where one fails.
 ECO800_SIGNOFF_VARS = -D eco_build=$(FLOW_BUILD) -D frozen_build=$(ECO800_FROZEN)
+# `make signoff` passes --release here.
+SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: eco800-signoff
 eco800-signoff: eco800
 	@status=0; \
 	$(MAKE) eco800-count eco800-count-selftest || status=1; \
-	$(SIGNOFF) run signoff/sched_slice_800.toml $(ECO800_SIGNOFF_VARS) -j $(ECO800_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/sched_top_800.toml $(ECO800_SIGNOFF_VARS) -j $(ECO800_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/sched_slice_800.toml $(ECO800_SIGNOFF_VARS) $(SIGNOFF_RUN_FLAGS) -j $(ECO800_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/sched_top_800.toml $(ECO800_SIGNOFF_VARS) $(SIGNOFF_RUN_FLAGS) -j $(ECO800_JOBS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco800-signoff: a check failed"; fi; \
 	exit $$status

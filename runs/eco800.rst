@@ -242,6 +242,15 @@ the first round. At 1250 ps the frozen slice missed setup by 37.4 ps (TNS -1,759
    * - slew and capacitance misses (flow's count)
      - 0 and 0
      - 0 and 0
+   * - sign-off ``frozen`` figures (release 1.0 run)
+     - 
+     - 7 cells added, 0 removed, 52 resized, 14 moved; 1,190 nets rerouted
+
+The ``frozen`` check counts a resized cell as moved too where the legalizer shifted its origin: its
+start and final DEF (read for this record) show that the 14 moved cells are all among the 52 resized
+ones (shifted by up to nine sites along the row, two of them by one row), so the touched cells are
+still the 59 of ``scripts/eco_count.tcl``, which counts a cell once. The round destroyed and routed
+again the wires of 1,903 nets; how the check counts its 1,190 rerouted nets was not read.
 
 The round's route took 63 minutes at four threads and left no marker. The route took back
 15.4 ps of the repaired setup (the 20 ps margin allows for it); the worst path is still the
@@ -298,6 +307,13 @@ slice's LEF again came out as the frozen one). The settings are those of the rou
    * - SLVT share (top)
      - 0.59 %
      - 0.65 %
+   * - sign-off ``frozen`` figures (release 1.0 run)
+     - 
+     - 1 cell added, 0 removed, 15 resized, 3 moved; 858 nets rerouted
+
+As at the slice, the ``frozen`` check's 3 moved cells are resized ones whose origin the legalizer
+shifted (``hold2067``, ``port_buffer_555`` and ``u_edge_ctrl/_1842_``, read from its start and
+final DEF), so the touched cells are the 16 that ``scripts/eco_count.tcl`` counts.
 
 The round's route took 34 minutes at eight threads and left no marker. ``signoff run
 signoff/sched_top_800.toml -j 6 --record`` (by hand, ``YOSYS_MAX_THREADS=1``) gave **SIGNOFF

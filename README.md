@@ -126,7 +126,7 @@ the mutants check's run with no mutant failed, while another stopped inside
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through placement with its stage checks, `signoff run --early` on each level, and the floorplan and scan target check with its bad inputs |
 | `make all` | every level to GDS, and the hand-off views in `build/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
-| `make signoff` | `make all`, `signoff run` on the slice and then the top, and every own check; then `make eco800-signoff` and `make own-checks-800` for the 800 MHz revision; every step runs, and it fails where one fails |
+| `make signoff` | `make all`, `signoff run --release` on the slice and then the top (every check, nothing open), and every own check; then `make eco800-signoff` (with `--release`) and `make own-checks-800` for the 800 MHz revision; every step runs, and it fails where one fails |
 | `make slice-final`, `make top-final` | one level through synthesis, floorplan, placement, clock tree, global route, detailed route, the ECO stage, the last hold repair and final extraction |
 | `make slice-eco`, `make top-eco` | the post-route ECO stage of one level, on the way to its final database |
 | `make slice-hold`, `make top-hold` | the last hold repair of one level on the ECO stage's extracted wires, routed only where a cell changed |
