@@ -1,25 +1,31 @@
 Release 1.0: ``make signoff`` from a clean checkout
 ===================================================
 
-Release 1.0 is commit 5d76bf5. ``make signoff`` ran once on a fresh clone of that commit, with
+Release 1.0 is commit df33999. ``make signoff`` ran once on a fresh clone of that commit, with
 the clone's files dated before the build folder's results so that only changed content could
 start a stage again, and with ``build/`` linked to the build folder of the runs recorded here
-(slice run 6, top run 9 and the 800 MHz rounds on them). It started on 2026-12-26 at 19:53 UTC
-and ended with exit status 0 after 87 min 44 s (392 min of user time).
+(slice run 6, top run 9 and the 800 MHz rounds on them). It started on 2026-12-26 at 22:08 UTC
+and ended with exit status 0 after 90 min 36 s (401 min of user time). Its four ``signoff run``
+calls were release runs (``--release``: every check runs, and nothing may stand on a pending
+list); each ``report.json`` says ``release: true``.
 
-What ``make`` rebuilt: no stage of either revision. ``make all`` copied the frozen revision's
-hand-off views; ``make eco800`` wrote the top round's LEF and its three Liberty views again (one
-corner a session), since the round's final database was newer than the views the folder held, and
-copied the 800 MHz hand-off views. Every result below comes from the databases built by the flow
-of commit 54967c2; the later commits up to 5d76bf5 change the make rules (no result) and the top's
-bench (the ``drain`` test).
+What ``make`` rebuilt: no stage and no view of either revision; it copied the hand-off views of
+both revisions. Every result below comes from the databases built by the flow of commit 54967c2;
+the later commits up to df33999 change the make rules (no result), the top's bench (the ``drain``
+test) and the records.
+
+The same ``make signoff``, without ``--release``, had passed on a fresh clone of commit 5d76bf5
+(started 19:53 UTC, exit status 0 after 87 min 44 s, every figure as below). That run wrote the
+top round's LEF and its three Liberty views again (one corner a session), since the round's final
+database was newer than the views that the build folder held. Commit df33999 adds ``--release``
+to ``make signoff`` and the ``frozen`` check's figures to the rounds' records.
 
 Sign-off
 --------
 
-Each line is ``signoff run`` as ``make signoff`` called it (``-j 8`` for the frozen revision,
-``-j 4`` for the 800 MHz revision), with the locked limits compared (``lock`` passed at each
-level).
+Each line is ``signoff run --release`` as ``make signoff`` called it at df33999 (``-j 8`` for the
+frozen revision, ``-j 4`` for the 800 MHz revision), with the locked limits compared (``lock``
+passed at each level).
 
 .. list-table::
    :header-rows: 1

@@ -89,7 +89,7 @@ slice_final_11,sched_slice,final (extracted; run 6; no slew pin; SIGNOFF PASS),1
 slice800_round_2,sched_slice_800,800 MHz round on slice run 6 (final extracted; SIGNOFF PASS),1250,26615,3673,51.84,4.67,0.00,10.10,0,0,eco800.rst
 top_final_13,sched_top,final (extracted; run 9 on slice run 6; flat setup +14.6 hold +7.4 spread 85.8; SIGNOFF PASS),1300,24227,3422,79.81,7.29,0.00,12.31,0,0,top_route.rst
 top800_round_2,sched_top_800,800 MHz round on top run 9 (final extracted; flat setup +2.8 hold +5.4; SIGNOFF PASS),1250,24228,3422,79.81,20.95,0.00,11.88,0,0,eco800.rst
-release_1.0_slice,sched_slice,release 1.0 make signoff on commit 5d76bf5 (slice run 6; SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.92,0,0,release.rst
-release_1.0_top,sched_top,release 1.0 make signoff on commit 5d76bf5 (top run 9; flat setup +14.6 hold +7.4; SIGNOFF PASS),1300,24227,3422,79.81,5.62,0.00,12.31,0,0,release.rst
-release_1.0_slice800,sched_slice_800,release 1.0 make signoff on commit 5d76bf5 (slice round on run 6; SIGNOFF PASS),1250,26615,3673,51.84,4.67,0.00,11.08,0,0,release.rst
-release_1.0_top800,sched_top_800,release 1.0 make signoff on commit 5d76bf5 (top round on run 9; flat setup +2.8 hold +5.4; SIGNOFF PASS),1250,24228,3422,79.81,19.26,0.00,11.88,0,0,release.rst
+release_1.0_slice,sched_slice,release 1.0 make signoff (--release) on commit df33999 (slice run 6; SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.92,0,0,release.rst
+release_1.0_top,sched_top,release 1.0 make signoff (--release) on commit df33999 (top run 9; flat setup +14.6 hold +7.4; SIGNOFF PASS),1300,24227,3422,79.81,5.62,0.00,12.31,0,0,release.rst
+release_1.0_slice800,sched_slice_800,release 1.0 make signoff (--release) on commit df33999 (slice round on run 6; SIGNOFF PASS),1250,26615,3673,51.84,4.67,0.00,11.08,0,0,release.rst
+release_1.0_top800,sched_top_800,release 1.0 make signoff (--release) on commit df33999 (top round on run 9; flat setup +2.8 hold +5.4; SIGNOFF PASS),1250,24228,3422,79.81,19.26,0.00,11.88,0,0,release.rst

@@ -13,22 +13,22 @@ macros.
 
 ## Status
 
-**Release 1.0 is commit 5d76bf5.** One `make signoff` on a clean checkout
-of that commit passed (exit 0, 87 min 44 s, on 2026-12-26; rebuilt no
-stage, since its build folder held the results below): `signoff run` gives
-SIGNOFF PASS on `sched_slice` (slice run 6) and `sched_top` (top run 9,
-built on slice run 6's views) at 1.30 ns, and on `sched_slice_800` and
-`sched_top_800` (the 800 MHz timing rounds on those databases) at 1.25 ns,
-and every own check passes on both revisions (`make own-checks`, `make
-own-checks-800`). Both revisions are signed off at both levels. The
-figures below come from that run (`runs/release.rst`); they equal those of
-the by-hand sign-off runs on the same databases recorded in
+**Release 1.0 is commit df33999.** One `make signoff` on a clean checkout
+of that commit passed (exit 0, 90 min 36 s, on 2026-12-26; it rebuilt no
+stage, since its build folder held the results below): `signoff run
+--release` gives SIGNOFF PASS on `sched_slice` (slice run 6) and
+`sched_top` (top run 9, built on slice run 6's views) at 1.30 ns, and on
+`sched_slice_800` and `sched_top_800` (the 800 MHz timing rounds on those
+databases) at 1.25 ns, and every own check passes on both revisions (`make
+own-checks`, `make own-checks-800`). Both revisions are signed off at both
+levels. The figures below come from that run (`runs/release.rst`); they
+equal those of the by-hand sign-off runs on the same databases recorded in
 `runs/signoff.csv`, which the run's `record` check compared.
 
 The databases were built by the flow of commit 54967c2 (the later commits
-up to 5d76bf5 change a make rule, which changes no result, and the top's
-bench): the slice's run 6 by `make` with the ECO stage of commit 54967c2
-on run 4's routed database (floorplan to detailed route by the flow of
+up to df33999 change make rules, which change no result, the top's bench
+and the records): the slice's run 6 by `make` with the ECO stage of
+commit 54967c2 on run 4's routed database (floorplan to detailed route by the flow of
 commit a73f57b); the top's run 9 by `make all` from its floorplan on; the
 rounds by `make slice-800` and `make top-800`. A rebuild from an empty
 build folder has not run in one piece. Figures through the SRAMs rest on
