@@ -97,6 +97,22 @@ $(SIGNOFF_STATUS)/own-checks-800: eco800 all FORCE
 stage-checksums:
 	scripts/stage_checksums.sh $(FLOW_BUILD) $(FLOW_BUILD)/stage_checksums.txt
 
+# Two builds' lists compared file by file, as a table; fails on any difference or missing file.
+# The selftest must fail on a list whose final GDS checksum differs in its last digit.
+CHECKSUMS_REFERENCE ?= $(FLOW_BUILD)/stage_checksums.txt
+CHECKSUMS_OTHER ?=
+CHECKSUMS_TABLE ?= $(FLOW_BUILD)/stage_checksums_compared.rst
+.PHONY: compare-checksums compare-checksums-selftest
+compare-checksums:
+	@test -n "$(CHECKSUMS_OTHER)" || { echo "compare-checksums: set CHECKSUMS_OTHER to the other build's list"; exit 1; }
+	scripts/compare_checksums.sh $(CHECKSUMS_REFERENCE) $(CHECKSUMS_OTHER) $(CHECKSUMS_TABLE)
+
+compare-checksums-selftest:
+	scripts/compare_checksums.sh tests/cases/checksums_reference.txt tests/cases/checksums_reference.txt /dev/null
+	@if scripts/compare_checksums.sh tests/cases/checksums_reference.txt tests/cases/checksums_gds_changed.txt /dev/null; then \
+	    echo "compare-checksums-selftest: a changed GDS checksum passed"; exit 1; \
+	else echo "compare-checksums-selftest: the changed GDS checksum failed, as it must"; fi
+
 own-checks:
 	@status=0; \
 	for target in scan-shift-final scan-shift-selftest four-state-final four-state-selftest \

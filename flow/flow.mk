@@ -78,6 +78,10 @@ $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_global_route.odb flow/lib/detail_rout
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route.log flow/lib/detail_route.tcl
 
+# The detailed route's marker report, which the 800 MHz round reads, is written by the stage; the
+# empty recipe lets make plan the round from an empty build folder.
+$$($(1)_DIR)/reports/5_route_drc.rpt: $$($(1)_DIR)/5_route.odb ;
+
 $$($(1)_DIR)/5_route.spef: $$($(1)_DIR)/5_route.odb flow/lib/extract.tcl
 	$$($(1)_ENV) STAGE=5_route $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route_extract.log flow/lib/extract.tcl
 
