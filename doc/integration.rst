@@ -58,6 +58,15 @@ are meant to be used as they stand, without flat timing behind them:
   hold (``core_clk | !core_clk`` and ``!core_clk | core_clk``), because
   OpenSTA times two unconditional arcs between the same pins alike.
 * The supply ports are ``pg_pin`` groups.
+* The top's resets (``core_rst_n``, ``hresetn``) are bounded inside the block
+  by a maximum delay of 1.25 ns from the port that ignores clock latency, and
+  have no hold check. Their setup tables give that requirement, rise and fall,
+  as a setup check at the block's clock pin: the period less the slack that
+  the block's own constraints leave an arrival at the pin with the clock's
+  edge.
+* The top's tables take five clock transitions (0, 15, 30, 45 and 60 ps), the
+  slice's three (0, 30 and 60 ps): the top's clock-to-output arrivals bend
+  more over the clock's transition.
 
 ``make view-check`` (and ``make view-check-top``) compares every boundary arc
 of each corner's view with the block's own timing over input transitions of 0

@@ -66,7 +66,7 @@ $(SLICE_800_ABSTRACT)/sched_slice.lef: $(sched_slice_800_DIR)/final.odb $(SLICE_
 	    echo "$@ differs from the frozen $(SLICE_FROZEN_LEF)"; exit 1; }
 
 $(SLICE_800_ABSTRACT)/sched_slice_%.lib: $(sched_slice_800_DIR)/final.odb $(sched_slice_800_DIR)/final.spef \
-		flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc $(sched_slice_SETUP)
+		flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc $(sched_slice_SETUP) $(wildcard flow/sched_slice/views.tcl)
 	@mkdir -p $(SLICE_800_ABSTRACT)
 	$(sched_slice_800_ENV) VIEW=$* $(OPENROAD) -log $(sched_slice_800_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
 
@@ -103,7 +103,8 @@ $(TOP_800_ABSTRACT)/sched_top.lef: $(sched_top_800_DIR)/final.odb $(TOP_FROZEN_L
 	    echo "$@ differs from the frozen $(TOP_FROZEN_LEF)"; exit 1; }
 
 $(TOP_800_ABSTRACT)/sched_top_%.lib: $(sched_top_800_DIR)/final.odb $(sched_top_800_DIR)/final.spef \
-		flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_top/func.sdc $(sched_top_SETUP) $(SLICE_800_VIEWS)
+		flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_top/func.sdc $(sched_top_SETUP) $(wildcard flow/sched_top/views.tcl) \
+		$(SLICE_800_VIEWS)
 	@mkdir -p $(TOP_800_ABSTRACT)
 	$(sched_top_800_ENV) VIEW=$* $(OPENROAD) -log $(sched_top_800_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
 

@@ -156,7 +156,7 @@ $(SLICE_ABSTRACT)/sched_slice.lef: $(sched_slice_DIR)/final.odb flow/lib/abstrac
 	$(sched_slice_ENV) VIEW=lef $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_lef.log flow/lib/abstract.tcl
 
 $(SLICE_ABSTRACT)/sched_slice_%.lib: $(sched_slice_DIR)/final.odb $(sched_slice_DIR)/final.spef flow/lib/abstract.tcl $(FLOW_LIB) flow/sched_slice/func.sdc \
-		$(sched_slice_SETUP)
+		$(sched_slice_SETUP) $(wildcard flow/sched_slice/views.tcl)
 	@mkdir -p $(SLICE_ABSTRACT)
 	$(sched_slice_ENV) VIEW=$* $(OPENROAD) -log $(sched_slice_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
 
@@ -227,7 +227,7 @@ $(TOP_ABSTRACT)/sched_top.lef: $(sched_top_DIR)/final.odb flow/lib/abstract.tcl 
 	$(sched_top_ENV) VIEW=lef $(OPENROAD) -log $(sched_top_DIR)/logs/abstract_lef.log flow/lib/abstract.tcl
 
 $(TOP_ABSTRACT)/sched_top_%.lib: $(sched_top_DIR)/final.odb $(sched_top_DIR)/final.spef flow/lib/abstract.tcl $(FLOW_LIB) \
-		flow/sched_top/func.sdc $(sched_top_SETUP)
+		flow/sched_top/func.sdc $(sched_top_SETUP) $(wildcard flow/sched_top/views.tcl)
 	@mkdir -p $(TOP_ABSTRACT)
 	$(sched_top_ENV) VIEW=$* $(OPENROAD) -log $(sched_top_DIR)/logs/abstract_$*.log flow/lib/abstract.tcl
 

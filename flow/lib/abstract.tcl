@@ -57,6 +57,10 @@ write_timing_model -library_name ${design}_$view -cell_name $design $model.part
 # derates. Its setup and hold values become tables over the clock pin's and the data pin's
 # transition, taken from the level's timing with its derates.
 set clock_slews {0 30 60}
+# A level's own view settings, read by this stage alone (flow/LEVEL/views.tcl, if it exists).
+if {[file exists flow/$design/views.tcl]} {
+    source flow/$design/views.tcl
+}
 set data_slews [list 0 [expr {$input_transition_limit_ps / 3.0}] [expr {2 * $input_transition_limit_ps / 3.0}] \
     $input_transition_limit_ps]
 
@@ -177,19 +181,57 @@ read_block_constraints
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 ideal_port_delays $model_arcs
+
+# A port under a path exception is bounded from the port by the exception, which ignores the
+# clock's latency; the model subtracts that latency as at any other input, so its value reads
+# the insertion delay (about 500 ps at the top) less than the level requires. Such a port's
+# table is therefore the level's own requirement at the port: the period less its slack, with
+# the derates, as for every other input. The model also leaves out an edge that the level
+# times (the resets' fall edge at the top); that edge gets a table of its own.
+set added_arcs {}
+foreach pin $view_exception_ports {
+    set port [get_ports $pin]
+    if {![llength $port]} {
+        error "abstract: view exception port $pin is not a port of $design"
+    }
+    set related ""
+    dict for {key value} $model_arcs {
+        if {[lindex $key 0] eq $pin && [lindex $key 2] eq "setup_rising"} {
+            set related [lindex $key 1]
+        }
+    }
+    if {$related eq ""} {
+        error "abstract: view exception port $pin has no setup check in the model"
+    }
+    foreach rf {rise fall} {
+        set key [list $pin $related setup_rising $rf]
+        if {![dict exists $model_arcs $key] && abs([get_property $port slack_max_$rf]) < 1e6} {
+            dict set model_arcs $key 0.0
+            dict set plain $key 0.0
+            lappend added_arcs $key
+        }
+    }
+}
 set check_tables {}
 foreach clock_slew $clock_slews {
     set_input_transition $clock_slew [get_ports $clock_ports]
     foreach data_slew $data_slews {
         set_input_transition $data_slew $data_inputs
         dict for {key margin} [port_margins $model_arcs] {
-            dict set check_tables $key $clock_slew $data_slew \
-                [expr {[dict get $model_arcs $key] + $margin - [dict get $plain $key]}]
+            if {[lindex $key 0] in $view_exception_ports} {
+                dict set check_tables $key $clock_slew $data_slew $margin
+            } else {
+                dict set check_tables $key $clock_slew $data_slew \
+                    [expr {[dict get $model_arcs $key] + $margin - [dict get $plain $key]}]
+            }
         }
     }
 }
+puts "abstract: [llength $view_exception_ports] exception ports timed by their requirement,\
+    [llength $added_arcs] edges added: $added_arcs"
 set widest 0.0
 dict for {key by_clock} $check_tables {
+    if {[lindex $key 0] in $view_exception_ports} continue
     set slow_edges [dict get $by_clock [lindex $clock_slews end] [lindex $data_slews end]]
     set widest [expr {max($widest, $slow_edges - [dict get $model_arcs $key])}]
 }
@@ -281,6 +323,19 @@ set check_template check_$view
 set output_template output_$view
 set clock_index [join [lmap value $clock_slews {liberty_number $value}] ", "]
 set data_index [join [lmap value $data_slews {liberty_number $value}] ", "]
+
+proc check_table_lines {indent rf key} {
+    global check_template clock_index data_index clock_slews data_slews check_tables
+    set table [list "$indent${rf}_constraint($check_template) \{" \
+        "$indent  index_1(\"$clock_index\");" "$indent  index_2(\"$data_index\");"]
+    set rows {}
+    foreach clock_slew $clock_slews {
+        lappend rows "\"[join [lmap data_slew $data_slews {liberty_number [dict get $check_tables $key $clock_slew $data_slew]}] ,]\""
+    }
+    lappend table [table_rows $indent $rows] "$indent\}"
+    return $table
+}
+set added_written 0
 set load_index [join [lmap value $output_loads {liberty_number $value}] ", "]
 
 proc table_rows {indent rows} {
@@ -362,6 +417,14 @@ for {set index 0} {$index < $count} {incr index} {
         continue
     }
     if {$group_indent ne "" && $trimmed eq "\}" && $indent eq $group_indent} {
+        foreach key $added_arcs {
+            if {[lrange $key 0 2] eq [list $pin $related $type]} {
+                set table [check_table_lines "$indent  " [lindex $key 3] $key]
+                lappend late_group {*}$table
+                lappend early_group {*}$table
+                incr added_written
+            }
+        }
         lappend late_group $line
         lappend early_group $line
         lappend output {*}$late_group
@@ -377,14 +440,7 @@ for {set index 0} {$index < $count} {incr index} {
     }
 
     if {[regexp {^(rise|fall)_constraint\(scalar\) \{$} $trimmed -> rf] && $type in {setup_rising hold_rising}} {
-        set key [list $pin $related $type $rf]
-        set table [list "$indent${rf}_constraint($check_template) \{" \
-            "$indent  index_1(\"$clock_index\");" "$indent  index_2(\"$data_index\");"]
-        set rows {}
-        foreach clock_slew $clock_slews {
-            lappend rows "\"[join [lmap data_slew $data_slews {liberty_number [dict get $check_tables $key $clock_slew $data_slew]}] ,]\""
-        }
-        lappend table [table_rows $indent $rows] "$indent\}"
+        set table [check_table_lines $indent $rf [list $pin $related $type $rf]]
         lappend late_group {*}$table
         lappend early_group {*}$table
         incr index 2
@@ -436,6 +492,9 @@ for {set index 0} {$index < $count} {incr index} {
 }
 if {!$templates_written || $group_indent ne ""} {
     error "abstract: $model.part ended inside a group or held no table template"
+}
+if {$added_written != [llength $added_arcs]} {
+    error "abstract: $added_written of [llength $added_arcs] added check tables written"
 }
 set handle [open $model.part w]
 puts -nonewline $handle [join $output \n]
