@@ -340,3 +340,52 @@ the touched count (slice 0.22 %, top 0.07 %). The flat setup miss of the round o
 (-41.4 ps) is gone: this round read the slices' output pins with their wire, and the worst flat
 path is now ``scan_in[24]`` into slice 3's mask accumulator (``buffer_bits[397]``), so every
 path from slice 0's ``draining`` register has at least +2.8 ps.
+
+Round 1 of the top on top run 10
+--------------------------------
+
+The top's round ran by ``make eco800`` (flow of commit 15043ac) on top run 10, the top built
+from an empty folder on the rebuilt slice run 6, beside other runs at the lowest priority; the
+slice's round on the rebuilt slice run 6 is the round above, repeated (26,615 cells, the
+``signoff run`` figures below equal to release 1.0's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - start, 1.25 ns
+     - 24,710
+     - -2.2
+     - -3.6
+     - +10.7
+   * - repaired
+     - 24,712
+     - +21.1
+     - 0
+     - +10.7
+   * - final, extracted
+     - 24,712
+     - +20.7
+     - 0
+     - +11.0
+
+The round changed 17 cells (2 added, 15 resized, 5 of them threshold swaps: 0.07 % of 24,710)
+and routed 1,641 nets again (33 of the changed cells' nets, 1,608 kept nets on M2 pin shapes
+and the marked ones) in 62 min at eight threads, with other runs beside it, leaving no marker.
+
+By ``make signoff``'s step rules in the working build (``--release``): ``sched_slice_800``
+SIGNOFF PASS (30 checks; setup +4.7 ps, hold +11.1 ps) and ``sched_top_800`` SIGNOFF PASS (31
+checks; setup +18.9 ps, hold +11.0 ps; frozen, levels, equivalence, mutants, DRC and LVS among
+them; the ``record`` check within 2 % of runs/signoff.csv at 18 of 18 items). ``make
+own-checks-800`` passed every check but ``view-check-top``: flat setup +9.9 ps at slow and flat
+hold +8.7 ps at fast in both modes, spread 85.9 ps at slow and 72.0 ps at fast, scan shift,
+four-state on the final netlists, SLVT (slice 1.19 %, top 0.91 %, chip 1.14 %), utilization,
+channels, ``view-check`` on the slice round (at most 0.9 ps), and the touched count (slice 0.22
+%, top 0.07 %). ``view-check-top`` failed at the resets (the views' setup value 509.3 ps under
+the round's own requirement at ``core_rst_n``, and no fall arc) and at one clock-to-output arc
+(1.1 ps at ``esync_out_edge[6]``, typical). With the views of commit ccfcba6 it passes at every
+corner (at most 0.6 ps).

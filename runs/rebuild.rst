@@ -263,3 +263,90 @@ the view check, CI), so the figures are upper bounds for a machine to itself. Mi
 
 The masked rebuild's times come from ``build/stage_times.log``, to which every tool run that make
 starts now adds its wall time.
+
+``make signoff`` from an empty build folder (commit 15043ac)
+------------------------------------------------------------
+
+``make signoff`` ran once on a fresh clone of commit 15043ac with an empty build folder, from
+13:20 UTC on 2026-12-27, on the host above (AMD EPYC, 15 cores, 48 GB, with 24 GB of swap added
+for the run). The working build of the same flow finished its top and both rounds beside it at
+the lowest priority (``nice -n 19``), with its own sign-off runs; the two builds shared the
+cores, so the times below are upper bounds for a machine to itself.
+
+It is not release 1.0.1:
+
+- Both 800 MHz steps stopped at once: ``No rule to make target
+  'build/sched_slice/reports/5_route_drc.rpt', needed by 'build/sched_slice_800/7_eco1.stamp'``
+  (and the same for the top). That report is written by the detailed-route stage, and make
+  had no rule for it, so from an empty folder it could not plan either round; in the working
+  build the file already existed. Commit 564ecc3 gives it an empty rule behind the stage's
+  database; a dry run of ``make eco800`` on an empty folder then plans all 51 tool runs. The
+  frozen revision's steps went on (``make -k``). The two rounds were then built in the same
+  build folder by ``make slice-800`` and ``make top-800`` with that commit's make rules (the
+  running ``make signoff`` kept the rules it had read), each once its inputs existed.
+- Its own checks failed (``own-checks``, status 2): ``flat-timing`` (setup at the slow corner
+  -1.8 ps, one endpoint; see top run 10 in ``runs/top_route.rst``) and ``view-check-top``
+  (the resets' setup values and one clock-to-output arc; fixed by commit ccfcba6).
+
+Every other own check of the frozen revision passed in it: scan shift (8 slice and 40 top
+chains), four-state on the RTL, synthesized and final netlists, flat hold (+8.8 ps at fast in
+both modes), the spread (86.2 ps at slow, 71.8 ps at fast), SLVT (slice 1.07 %, top 0.89 %, chip
+1.04 %), utilization 51.84 %, channels, the floorplan check, ``view-check`` on the slice (at most
+0.9 ps) and every selftest failing on its bad input.
+
+Where the ECO route's time goes
+-------------------------------
+
+Each detailed-route iteration, as its log gives it (wall minutes, then the markers it left), in
+the working build of the same flow (the slice's ECO stage at normal priority in the masked
+rebuild above, the top's stages and rounds beside the empty-folder run at the lowest priority,
+so their times are longer than the machine alone gives):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Nets routed
+     - Iteration 0
+     - Iteration 1
+     - Iteration 2
+     - Iteration 3
+     - Later
+   * - top, detailed route
+     - every net
+     - 8.2, 9,122
+     - 13.8, 1,471
+     - 9.3, 1,007
+     - 5.0, 26
+     - 1.4, 0
+   * - top, ECO stage (458 cells changed)
+     - 2,390
+     - 17.4, 5,073
+     - 22.4, 537
+     - 10.4, 449
+     - 9.4, 21
+     - 8.0, 0
+   * - slice, ECO stage (245 cells changed)
+     - 2,208
+     - 9.8, 5,942
+     - 8.8, 983
+     - 6.9, 825
+     - 5.5, 50
+     - 6.7, 0
+   * - top, 800 MHz round (17 cells changed)
+     - 1,641
+     - 13.1, 4,173
+     - 19.1, 359
+     - 9.2, 273
+     - 10.8, 5
+     - 6.9, 0
+
+The router runs its first three iterations in its incremental mode when the design holds wires
+(as OpenROAD's source reads in ``FlexDR``: a rip-up-all iteration becomes incremental while the
+iteration count is at most 2). In that mode every worker of the die is built and checked, and
+only the nets without wires are routed. So the ECO stage pays three whole-die passes whatever it
+changed, and each costs more than the same iteration of a full route; that each worker's load
+and check of the routed wires in its box is what costs is read from the source, not measured. The 17-cell round cost as much as the 458-cell ECO stage. The 1,485 to 1,608
+kept nets on M2 pin shapes (routed again to keep clear of DRT-1231) add to the nets, but not to
+the whole-die passes. Nothing is changed yet. A cut must make the first passes visit only the
+boxes that hold unrouted nets; fewer iterations would not cut the cost.

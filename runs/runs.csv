@@ -95,3 +95,8 @@ release_1.0_slice800,sched_slice_800,release 1.0 make signoff (--release) on com
 release_1.0_top800,sched_top_800,release 1.0 make signoff (--release) on commit df33999 (top round on run 9; flat setup +2.8 hold +5.4; SIGNOFF PASS),1250,24228,3422,79.81,19.26,0.00,11.88,0,0,release.rst
 rebuild_avx512_slice,sched_slice,final: rebuild from an empty folder on an AVX-512 host without the glibc mask (not signed off),1300,26617,3672,51.84,-6.14,-15.71,11.28,0,0,rebuild.rst
 rebuild_masked_slice,sched_slice,final: rebuild from an empty folder with the glibc mask (slice run 6 repeated; signoff run SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.92,0,0,rebuild.rst
+top_groute_14,sched_top,global route repaired (run 10: rebuilt slice run 6 views with derated tables; glibc mask),1300,24256,3400,79.79,2.31,0.00,2.63,,,top_route.rst
+top_route_14,sched_top,detailed route (extracted; run 10),1300,24256,3400,79.79,-26.84,-31.89,-9.23,,0,top_route.rst
+top_eco_14,sched_top,ECO repaired (run 10; 424 hold buffers),1300,24710,3446,79.84,5.18,0.00,15.00,,0,top_route.rst
+top_final_14,sched_top,final (extracted; run 10; signoff run SIGNOFF PASS setup +1.2; flat setup -1.8 at issue3_ready: own check fails),1300,24710,3446,79.84,4.68,0.00,11.14,0,0,top_route.rst
+top800_round_3,sched_top_800,800 MHz round on top run 10 (final extracted; signoff run SIGNOFF PASS setup +18.9; flat setup +9.9 hold +8.7),1250,24712,3446,79.84,20.71,0.00,10.99,0,0,eco800.rst

@@ -1152,3 +1152,72 @@ coverage (99.2 % of lines, 98.4 % of branches), mutants (30 of 30, 20 of 20) and
 simulation. A first start of this run, with the levels row still in place, was stopped after
 ten minutes with every check so far passing. runs/signoff.csv holds the top's figures from the
 run above.
+
+Run 10: the top on the rebuilt slice run 6 and its new views
+------------------------------------------------------------
+
+Run 10 is the top that the flow of commit 15043ac builds from an empty build folder: ``make all``
+from synthesis on, with the glibc mask of every tool run, on the views of the rebuilt slice run 6
+(setup and hold tables with the slice's derates over clock and data transition, and measured
+clock-to-output arcs; ``runs/rebuild.rst``). The top's flow is run 9's otherwise. The working
+build made it; the release run of ``runs/release_1_0_1.rst`` made it a second time from an empty
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - placement
+     - 21,740
+     - 79.33 %
+     - +29.6
+     - 0
+     - -30.2
+   * - clock tree
+     - 23,981
+     - 79.75 %
+     - +10.6
+     - 0
+     - -0.7
+   * - global route, repaired
+     - 24,256
+     - 79.79 %
+     - +2.3
+     - 0
+     - +2.6
+   * - detailed route, extracted
+     - 24,256
+     - 79.79 %
+     - -26.8
+     - -31.9
+     - -9.2
+   * - ECO, repaired
+     - 24,710
+     - 79.84 %
+     - +5.2
+     - 0
+     - +15.0
+   * - final, extracted
+     - 24,710
+     - 79.84 %
+     - +4.7
+     - 0
+     - +11.1
+
+Setup is at the slow corner and hold at the fast corner, as the stage reports give them. The
+global route's repairs put in 239 and 20 hold buffers; the detailed route (37.8 min at eight
+threads) ended with no marker. The ECO stage put in 29 repair buffers and 424 hold buffers
+(458 cells changed), routed 2,390 nets again (1,485 of them kept nets on M2 pin shapes across a
+gcell line) in 70.5 min at eight threads and ended with no marker; the last hold repair changed
+nothing, and the final database has no slew or capacitance pin over.
+
+The worst setup endpoints of the final report are the slices' ``issue_ready`` inputs (slice 3
++4.7 ps, slice 2 +6.1 ps), then the period-table SRAM's address (+22.8 ps). Run 9's sign-off,
+on the former views, found its worst path into that SRAM's address; the slices' inputs now carry
+the views' setup tables with the derates and the input transition, which the former scalar
+checks left out.

@@ -13,27 +13,40 @@ macros.
 
 ## Status
 
-**Release 1.0 is commit df33999.** One `make signoff` on a clean checkout
-of that commit passed (exit 0, 90 min 36 s, on 2026-12-26; it rebuilt no
-stage, since its build folder held the results below): `signoff run
---release` gives SIGNOFF PASS on `sched_slice` (slice run 6) and
-`sched_top` (top run 9, built on slice run 6's views) at 1.30 ns, and on
-`sched_slice_800` and `sched_top_800` (the 800 MHz timing rounds on those
-databases) at 1.25 ns, and every own check passes on both revisions (`make
-own-checks`, `make own-checks-800`). Both revisions are signed off at both
-levels. The figures below come from that run (`runs/release.rst`); they
-equal those of the by-hand sign-off runs on the same databases recorded in
-`runs/signoff.csv`, which the run's `record` check compared.
+**Release 1.0 is commit df33999**, and it stands as handed over: one `make
+signoff` on a clean checkout of that commit passed (exit 0, 90 min 36 s, on
+2026-12-26), but its build folder already held every result, so that run
+rebuilt nothing. Release 1.0's top could not be rebuilt from its commit. A
+rebuild of the same flow from an empty build folder left top run 9 at its
+global-route stage (23,773 cells against 23,759), and ended as a different
+layout. The cause since found is glibc's choice of routines by the host's
+instruction set (`runs/rebuild.rst`). Release 1.0's databases no longer
+exist. **Release 1.0.1, which is to replace it, has not been made.**
 
-The databases were built by the flow of commit 54967c2 (the later commits
-up to df33999 change make rules, which change no result, the top's bench
-and the records): the slice's run 6 by `make` with the ECO stage of
-commit 54967c2 on run 4's routed database (floorplan to detailed route by the flow of
-commit a73f57b); the top's run 9 by `make all` from its floorplan on; the
-rounds by `make slice-800` and `make top-800`. A rebuild from an empty
-build folder has not run in one piece. Figures through the SRAMs rest on
-their typical-only Liberty and are estimates. `signoff/pending` is empty.
-Runs are recorded in `runs/` (table in `runs/runs.csv`).
+What the work towards 1.0.1 gives at commit ccfcba6 (figures from the
+working build of that flow; the stage databases are those of commit
+15043ac's flow, whose later commits change make rules, views and records):
+
+| Configuration | `signoff run --release` | Own checks |
+|---|---|---|
+| `sched_slice` (slice run 6, rebuilt from an empty folder) | **SIGNOFF PASS**, 29 checks, setup +12.6 ps, hold +10.9 ps | pass |
+| `sched_top` (top run 10) at 1.30 ns | **SIGNOFF PASS**, 30 checks, setup +1.2 ps, hold +11.1 ps | **flat setup -1.8 ps fails** (`issue3_ready` through three hold buffers into slice 3's issue queue); the rest pass |
+| `sched_slice_800` (round on slice run 6) | **SIGNOFF PASS**, 30 checks, setup +4.7 ps, hold +11.1 ps | pass |
+| `sched_top_800` (round on top run 10) at 1.25 ns | **SIGNOFF PASS**, 31 checks, setup +18.9 ps, hold +11.0 ps, 0.07 % touched | pass (flat setup +9.9 ps, hold +8.7 ps; `view-check-top` with the views of ccfcba6) |
+
+So the frozen revision's top is not closed: it signs off, but flat timing
+across the hierarchy misses by 1.8 ps. The 800 MHz revision passes its
+sign-off and own checks on both levels. `make signoff` from an empty build
+folder ran once (commit 15043ac). It repeated the working build at every
+stage, but it is not a release. Its 800 MHz steps could not be planned
+(fixed in 564ecc3), and its own checks failed at flat timing and at the
+top's views (fixed in ccfcba6). `runs/rebuild.rst` has the record, the
+stage times and the checksum table.
+
+The table below is release 1.0's (slice run 6, top run 9), from its run
+(`runs/release.rst`). For top run 10 and its round, the figures are the
+ones in the table above and in `runs/top_route.rst` and `runs/eco800.rst`;
+the rest of this table has not been written out again for them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +71,7 @@ Runs are recorded in `runs/` (table in `runs/runs.csv`).
 | No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
 
-Closed: both revisions at both levels, and release 1.0
+Closed in release 1.0: both revisions at both levels
 (`runs/release.rst`). The frozen revision's levels are built to GDS at full
 size by `make`, with the ECO stage and the last hold repair on the path to
 the final database, and each has a SIGNOFF PASS (slice run 6, top run 9).
@@ -83,39 +96,33 @@ with the same figures.
 
 Open:
 
-- Release 1.0.1, a `make signoff` that rebuilds both revisions from an
-  empty build folder, has not run. Release 1.0's build folder does not
-  exist any more, and a rebuild of its slice on a host with AVX-512 left
-  slice run 6 after placement and ended 6.1 ps short of setup. The cause
-  is glibc's choice of routines by instruction set. Every tool run from
-  make now masks AVX-512, AVX2 and FMA, and with that the slice's rebuild
-  from an empty folder repeated run 6 at every stage to its final database
-  (26,608 cells, setup +12.59 ps, hold +10.15 ps; `runs/rebuild.rst`).
-  The top was being built on it when this was written; whether top run 9
-  repeats under the mask is not known.
-- The ECO routes take about as long as a full detailed route (slice: 37.7
-  min against 40.5 min in the masked rebuild): the router's first three
-  iterations visit the whole die whatever the ECO changes, and the routed
-  database read back carries 315 markers of the router's own check. A
-  schedule of the stage's own and a route without the kept M2 nets were
-  tried and did not serve; nothing is changed yet (`runs/rebuild.rst`).
-- `make signoff` now runs its steps side by side (three at a time), and
-  every tool run's wall time is logged. It has not run end to end in that
-  form, and the five hours that a rebuild from an empty folder may take are
-  not shown: the slice alone took 96.5 min to its views and GDS, with other
-  runs beside it.
-- The timing views are written anew (commit f701b64): setup and hold tables
-  with the block's derates over clock and data transition, and measured
-  clock-to-output arcs, latest and earliest. `make view-check` finds the
-  views of the rebuilt slice run 6 at most 0.9 ps optimistic at all three
-  corners; on the first rebuild's slice, views of the former kind were up
-  to 71.3 ps optimistic. The figures in the table above still come from
-  release 1.0's views, and the top's hand-off views have not been checked.
-- Thin setup margins, none of them failing: the top's sign-off setup is
-  +5.6 ps at 1.30 ns (`esync_in_valid` into the period-table SRAM's
-  address), where its ECO stage's setup repair stopped at +8.6 ps; the
-  slice's 800 MHz round has +4.7 ps after its route; flat setup of the 800
-  MHz revision is +2.8 ps.
+- Release 1.0.1 is not made. It needs the frozen revision's top closed
+  (below), then one `make signoff` from an empty build folder on the final
+  commit, whose stage checksums equal the working build's.
+- Top run 10 at 1.30 ns misses flat setup by 1.8 ps at slow (`make
+  flat-timing`): `issue3_ready` passes three SLVT hold buffers at the top
+  (76 ps) and then slice 3's issue queue to a clock-gate enable. The
+  sign-off command gives the same path +1.2 ps through the slice's view,
+  the flow's final report +4.7 ps. The top's ECO stage repairs setup only
+  to its 5 ps margin, and flat timing reads this path 6.5 ps worse than
+  the flow does. A fix at that cause is a new top run and has not been
+  made: a wider setup margin at the slices' inputs in the top's ECO stage,
+  or fewer hold buffers on the issue ports where the hold margin allows.
+- The ECO routes cost as much as a full detailed route. Iterations 0 to 2
+  run in the router's incremental mode over every worker of the die, and
+  skip the nets that still have wires. Each one takes longer than the same
+  iteration of a full route (the top's ECO stage: 17.4 and 22.4 min for
+  iterations 0 and 1; its detailed route: 8.2 and 13.8 min). Nothing is
+  changed yet (`runs/rebuild.rst`).
+- The five hours of a rebuild from an empty folder are not shown. In the
+  run of commit 15043ac, with the working build beside it, the frozen
+  revision took 223 min to the top's views, and 262 min to the top's
+  sign-off run. The 800 MHz rounds could not be planned in that run.
+- `runs/signoff.csv` holds top run 9's figures. Top run 10's lie within
+  its 2 % (the `record` check passed), and the file has not been renewed
+  with `--record`.
+- Thin setup margins: the top's sign-off setup is +1.2 ps at 1.30 ns, and
+  the slice's 800 MHz round has +4.7 ps after its route.
 - The hold-buffer keep of the ECO stage is set for the slice alone; the
   top's ECO stage does without it.
 
@@ -158,6 +165,7 @@ started by hand needs the same setting to repeat make's.
 | `make all` | every level to GDS, and the hand-off views in `build/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | both revisions built, `signoff run --release` on each configuration (the slice before the top), `make own-checks` and `make own-checks-800`, as steps that make runs three at a time; each step writes its status to `build/signoff_status/`, every step runs, and it fails where one fails |
 | `make stage-checksums` | a SHA-256 of a DEF written from every stage database, and of each final GDS, in `build/stage_checksums.txt`, to compare two builds |
+| `make compare-checksums CHECKSUMS_OTHER=FILE` | that list against another build's, file by file, as a table in `build/stage_checksums_compared.rst`; fails on any difference or missing file (`make compare-checksums-selftest` must see a changed GDS checksum fail) |
 | `make view-check`, `make view-check-top` | every boundary arc of a level's timing views against the level's own timing, at each corner, over input and clock transitions and output loads; fails over 1.0 ps optimism |
 | `make slice-final`, `make top-final` | one level through synthesis, floorplan, placement, clock tree, global route, detailed route, the ECO stage, the last hold repair and final extraction |
 | `make slice-eco`, `make top-eco` | the post-route ECO stage of one level, on the way to its final database |
