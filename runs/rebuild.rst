@@ -288,6 +288,13 @@ It is not release 1.0.1:
   -1.8 ps, one endpoint; see top run 10 in ``runs/top_route.rst``) and ``view-check-top``
   (the resets' setup values and one clock-to-output arc; fixed by commit ccfcba6).
 
+It ended after 260 min (13:20:01 to 17:40:04 UTC) with exit status 2. Its sign-off runs gave
+``sched_slice`` SIGNOFF PASS (28 checks; setup +12.6 ps, hold +10.9 ps, as release 1.0) and
+``sched_top`` SIGNOFF PASS (29 checks; setup +1.2 ps, hold +11.1 ps), each with its ``record``
+check passed. The ``lock`` check was not applicable in them: the clone lay in a folder beside
+which no locked limits stand, so a release run must be made from a checkout where they do (the
+working build's runs of the same configurations compared the lock and passed it).
+
 Every other own check of the frozen revision passed in it: scan shift (8 slice and 40 top
 chains), four-state on the RTL, synthesized and final netlists, flat hold (+8.8 ps at fast in
 both modes), the spread (86.2 ps at slow, 71.8 ps at fast), SLVT (slice 1.07 %, top 0.89 %, chip
@@ -350,3 +357,91 @@ and check of the routed wires in its box is what costs is read from the source, 
 kept nets on M2 pin shapes (routed again to keep clear of DRT-1231) add to the nets, but not to
 the whole-die passes. Nothing is changed yet. A cut must make the first passes visit only the
 boxes that hold unrouted nets; fewer iterations would not cut the cost.
+
+Stage times of that run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Wall minutes of each tool run, from the run's ``build/stage_times.log`` (``scripts/stage_time_table.sh``
+lists them one by one), summed by stage. The working build's stages, sign-off runs and own checks ran beside it at a
+lower priority (``nice`` 19, later 5), and CI once from 17:32, so these are upper bounds. The
+slice's round was stopped for about 6 minutes to keep memory for the top's detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice
+     - Top
+   * - synthesis, floorplan, placement
+     - 2.9
+     - 3.2
+   * - clock tree
+     - 1.9
+     - 3.6
+   * - global route
+     - 7.1
+     - 5.4
+   * - detailed route (8 threads)
+     - 54.7
+     - 42.5
+   * - ECO stage (its route on 8 threads)
+     - 44.5
+     - 43.5
+   * - hold stage, final stage, extraction
+     - 3.2
+     - 4.3
+   * - views (one corner a session, side by side)
+     - 3.1
+     - 2.6
+   * - ``signoff run --release``
+     - 20.9
+     - 36.5
+   * - 800 MHz round (slice on 4 threads, top on 8) and its final stage
+     - 81.5 (15:48 to 17:10)
+     - 42.7 (17:19 to 18:02)
+
+The frozen revision's critical path ran from 13:20 to the top's views at 17:03 (223 min) and to
+the end of the top's sign-off run at 17:40 (260 min). With its rounds planned, the slice's round
+would have run beside the top (it did), and the top's round from 17:03; at its 42.7 min and the
+sign-off run of the round (26.9 min in the working build) the whole would have ended near
+18:15, about 295 min. That is an estimate from this run's parts, not a measured run.
+
+Stage checksums against the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make stage-checksums`` on each build folder, then ``scripts/compare_checksums.sh`` (``make
+compare-checksums``), reference the working build, other the empty-folder run; the table is the
+script's output (first 16 digits of each SHA-256). The working build's slice is the masked
+rebuild of slice run 6 above; its top and rounds were built this day beside the empty-folder run.
+Every stage of both levels and both rounds, and every final GDS, is the same file in both:
+
+.. code-block:: text
+
+   ==============================  ================  ================  =========
+   File                            Reference         Other             Result
+   ==============================  ================  ================  =========
+   sched_slice/2_floorplan.odb     0df32086407b8954  0df32086407b8954  equal
+   sched_slice/3_place.odb         424548b3c93f19ce  424548b3c93f19ce  equal
+   sched_slice/4_cts.odb           23aa2f00a5ffd26a  23aa2f00a5ffd26a  equal
+   sched_slice/5_eco.odb           7398bb7722bd3551  7398bb7722bd3551  equal
+   sched_slice/5_global_route.odb  253204602082a82a  253204602082a82a  equal
+   sched_slice/5_hold.odb          7398bb7722bd3551  7398bb7722bd3551  equal
+   sched_slice/5_route.odb         d9f7e1e6f30bf5d1  d9f7e1e6f30bf5d1  equal
+   sched_slice/final.odb           836b35eb653255df  836b35eb653255df  equal
+   sched_slice_800/7_eco1.odb      99a20cd7b40c7969  99a20cd7b40c7969  equal
+   sched_slice_800/final.odb       d62e31185330aff8  d62e31185330aff8  equal
+   sched_top/2_floorplan.odb       d473ac136278ab34  d473ac136278ab34  equal
+   sched_top/3_place.odb           f9233ea3ef9e6469  f9233ea3ef9e6469  equal
+   sched_top/4_cts.odb             a9c3a0574f1d6647  a9c3a0574f1d6647  equal
+   sched_top/5_eco.odb             537d1ce228432d28  537d1ce228432d28  equal
+   sched_top/5_global_route.odb    209b5876fb36b7ea  209b5876fb36b7ea  equal
+   sched_top/5_hold.odb            537d1ce228432d28  537d1ce228432d28  equal
+   sched_top/5_route.odb           c9abffaf4ce2bfc5  c9abffaf4ce2bfc5  equal
+   sched_top/final.odb             5c0c5ed5ece4ed92  5c0c5ed5ece4ed92  equal
+   sched_top_800/7_eco1.odb        dc1881ac7bfdee18  dc1881ac7bfdee18  equal
+   sched_top_800/final.odb         c52d497c79c0a6b9  c52d497c79c0a6b9  equal
+   sched_slice/final.gds           0262541f7f016d63  0262541f7f016d63  equal
+   sched_slice_800/final.gds       fdd36effafae060c  fdd36effafae060c  equal
+   sched_top/final.gds             979d966a7c099137  979d966a7c099137  equal
+   sched_top_800/final.gds         84b3829b5497a349  84b3829b5497a349  equal
+   ==============================  ================  ================  =========

@@ -100,3 +100,5 @@ top_route_14,sched_top,detailed route (extracted; run 10),1300,24256,3400,79.79,
 top_eco_14,sched_top,ECO repaired (run 10; 424 hold buffers),1300,24710,3446,79.84,5.18,0.00,15.00,,0,top_route.rst
 top_final_14,sched_top,final (extracted; run 10; signoff run SIGNOFF PASS setup +1.2; flat setup -1.8 at issue3_ready: own check fails),1300,24710,3446,79.84,4.68,0.00,11.14,0,0,top_route.rst
 top800_round_3,sched_top_800,800 MHz round on top run 10 (final extracted; signoff run SIGNOFF PASS setup +18.9; flat setup +9.9 hold +8.7),1250,24712,3446,79.84,20.71,0.00,10.99,0,0,eco800.rst
+empty_15043ac_slice,sched_slice,final: make signoff from an empty folder at 15043ac (every stage DEF equal to the working build; signoff run SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.15,0,0,rebuild.rst
+empty_15043ac_top,sched_top,final: make signoff from an empty folder at 15043ac (top run 10 repeated; signoff run SIGNOFF PASS; flat setup -1.8),1300,24710,3446,79.84,4.68,0.00,11.14,0,0,rebuild.rst

@@ -105,9 +105,11 @@ Open:
   sign-off command gives the same path +1.2 ps through the slice's view,
   the flow's final report +4.7 ps. The top's ECO stage repairs setup only
   to its 5 ps margin, and flat timing reads this path 6.5 ps worse than
-  the flow does. A fix at that cause is a new top run and has not been
-  made: a wider setup margin at the slices' inputs in the top's ECO stage,
-  or fewer hold buffers on the issue ports where the hold margin allows.
+  the flow does. Flat hold from `issue3_ready` is +41.9 ps at the fast
+  corner, so one of the three buffers (about 15 ps each there) is more than
+  hold needs. A fix at that cause is a new top run and has not been made:
+  fewer hold buffers on the issue ports where flat hold allows, or a wider
+  setup margin at the slices' inputs in the top's ECO stage.
 - The ECO routes cost as much as a full detailed route. Iterations 0 to 2
   run in the router's incremental mode over every worker of the die, and
   skip the nets that still have wires. Each one takes longer than the same
@@ -116,8 +118,9 @@ Open:
   changed yet (`runs/rebuild.rst`).
 - The five hours of a rebuild from an empty folder are not shown. In the
   run of commit 15043ac, with the working build beside it, the frozen
-  revision took 223 min to the top's views, and 262 min to the top's
-  sign-off run. The 800 MHz rounds could not be planned in that run.
+  revision took 223 min to the top's views, and `make signoff` ended
+  after 260 min (exit 2). The 800 MHz rounds could not be planned in that
+  run.
 - `runs/signoff.csv` holds top run 9's figures. Top run 10's lie within
   its 2 % (the `record` check passed), and the file has not been renewed
   with `--record`.
