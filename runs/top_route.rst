@@ -1221,3 +1221,13 @@ The worst setup endpoints of the final report are the slices' ``issue_ready`` in
 on the former views, found its worst path into that SRAM's address; the slices' inputs now carry
 the views' setup tables with the derates and the input transition, which the former scalar
 checks left out.
+
+Sign-off of run 10: ``signoff run signoff/sched_top.toml --release -j 4`` (by hand, with make's
+``YOSYS_MAX_THREADS`` and glibc mask) gave **SIGNOFF PASS** on ``sched_top``: 30 checks, setup
++1.2 ps at SS (``issue3_ready`` through the hold buffers ``hold3999``, ``hold3760`` and
+``hold2813`` into slice 3, against the view's 269 ps setup table), hold +11.1 ps at FF, and the
+``record`` check within 2 % of run 9's figures. The empty-folder run's own ``signoff run
+--release`` on the same layout gave the same figures. ``make flat-timing`` fails at -1.8 ps at
+slow (the same port into slice 3's issue queue, ``g_lane[1].g_entry[3]`` clock-gate enable);
+flat hold from ``issue3_ready`` is +41.9 ps at fast. ``signoff run --record -j 12`` (by hand)
+then renewed runs/signoff.csv with run 10's figures (SIGNOFF PASS, 29 checks).

@@ -43,7 +43,10 @@ stage, but it is not a release. Its 800 MHz steps could not be planned
 top's views (fixed in ccfcba6). `runs/rebuild.rst` has the record, the
 stage times and the checksum table.
 
-The table below is release 1.0's (slice run 6, top run 9), from its run
+`runs/signoff.csv` now holds top run 10's figures and its round's, from
+`signoff run --record` by hand on the working build (SIGNOFF PASS, 29 and
+30 checks; the `record` check is not applicable in a recording run). The
+table below is release 1.0's (slice run 6, top run 9), from its run
 (`runs/release.rst`). For top run 10 and its round, the figures are the
 ones in the table above and in `runs/top_route.rst` and `runs/eco800.rst`;
 the rest of this table has not been written out again for them.
@@ -121,9 +124,6 @@ Open:
   revision took 223 min to the top's views, and `make signoff` ended
   after 260 min (exit 2). The 800 MHz rounds could not be planned in that
   run.
-- `runs/signoff.csv` holds top run 9's figures. Top run 10's lie within
-  its 2 % (the `record` check passed), and the file has not been renewed
-  with `--record`.
 - Thin setup margins: the top's sign-off setup is +1.2 ps at 1.30 ns, and
   the slice's 800 MHz round has +4.7 ps after its route.
 - The hold-buffer keep of the ECO stage is set for the slice alone; the
