@@ -23,15 +23,16 @@ layout. The cause since found is glibc's choice of routines by the host's
 instruction set (`runs/rebuild.rst`). Release 1.0's databases no longer
 exist. **Release 1.0.1, which is to replace it, has not been made.**
 
-What the work towards 1.0.1 gives at commit ccfcba6 (figures from the
-working build of that flow; the stage databases are those of commit
-15043ac's flow, whose later commits change make rules, views and records):
+What the work towards 1.0.1 gives at commit ccfcba6, from the working
+build of that flow. Its stage databases are those of commit 15043ac's
+flow: the commits after it change make rules, the top's views and the
+records. The commits after ccfcba6 change records only.
 
 | Configuration | `signoff run --release` | Own checks |
 |---|---|---|
-| `sched_slice` (slice run 6, rebuilt from an empty folder) | **SIGNOFF PASS**, 29 checks, setup +12.6 ps, hold +10.9 ps | pass |
+| `sched_slice` (slice run 6, rebuilt from an empty folder) | **SIGNOFF PASS**, 29 checks, setup +12.6 ps, hold +10.9 ps | its own pass (scan shift, SLVT, utilization, `view-check`) |
 | `sched_top` (top run 10) at 1.30 ns | **SIGNOFF PASS**, 30 checks, setup +1.2 ps, hold +11.1 ps | **flat setup -1.8 ps fails** (`issue3_ready` through three hold buffers into slice 3's issue queue); the rest pass |
-| `sched_slice_800` (round on slice run 6) | **SIGNOFF PASS**, 30 checks, setup +4.7 ps, hold +11.1 ps | pass |
+| `sched_slice_800` (round on slice run 6) | **SIGNOFF PASS**, 30 checks, setup +4.7 ps, hold +11.1 ps | its own pass (as above, and the touched count, 0.22 %) |
 | `sched_top_800` (round on top run 10) at 1.25 ns | **SIGNOFF PASS**, 31 checks, setup +18.9 ps, hold +11.0 ps, 0.07 % touched | pass (flat setup +9.9 ps, hold +8.7 ps; `view-check-top` with the views of ccfcba6) |
 
 So the frozen revision's top is not closed: it signs off, but flat timing
