@@ -2,5 +2,12 @@
 # Run 3's top ended its ECO with hold met at the slow and fast corners and missed it by 2.1 ps at
 # the typical one after the ECO's route (u_sequencer scan input), which the flow does not repair:
 # 15 ps of hold margin leaves room for both.
-set eco_setup_margin_ps 5
+# Setup: in top run 10 the ECO repaired to +5.18 ps against a 5 ps margin, at the slices'
+# issue_ready inputs (three hold buffers each). The final stage read that path 0.5 ps worse,
+# sign-off's extraction 3.5 ps worse again (+1.2 ps), and flat timing, through the slice's own
+# gates, another 3.0 ps (-1.8 ps at slow, issue3_ready into slice 3's issue queue). A margin of
+# 15 ps covers those 7 ps and leaves about 8 ps flat; from run 10's route, its repair resized
+# 9 cells (7 of them the issue ports' hold buffers, taken up a size) for +15.8 ps, where the 5 ps
+# margin resized 4, and fast-corner hold from those ports stayed at 30 ps or more.
+set eco_setup_margin_ps 15
 set eco_hold_margin_ps 15
