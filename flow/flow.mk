@@ -86,7 +86,8 @@ $$($(1)_DIR)/5_route.spef: $$($(1)_DIR)/5_route.odb flow/lib/extract.tcl
 	$$($(1)_ENV) STAGE=5_route $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route_extract.log flow/lib/extract.tcl
 
 $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb $$($(1)_DIR)/5_route.spef flow/lib/eco.tcl $$(wildcard flow/$(1)/eco.tcl) flow/lib/clock_tree.tcl $$(FLOW_LIB) \
-		$$($(1)_SETUP) flow/$(1)/clock.tcl $$($(1)_SDC) $(3) FORCE
+		$$($(1)_SETUP) flow/$(1)/clock.tcl $$(if $$(wildcard flow/$(1)/final_vt.tcl),flow/lib/thresholds.tcl flow/$(1)/final_vt.tcl) \
+		$$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
@@ -107,7 +108,7 @@ $$($(1)_DIR)/5_hold.odb: $$($(1)_DIR)/5_hold.stamp
 	@touch $$@
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_hold.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
-		$$($(1)_SETUP) flow/$(1)/clock.tcl $$(wildcard flow/$(1)/final_vt.tcl) $$($(1)_SDC) $(3) FORCE
+		$$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/thresholds.tcl $$(wildcard flow/$(1)/final_vt.tcl) $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/6_final.stamp

@@ -7,29 +7,13 @@ open_stage 5_hold
 # THRESHOLD SWAPS
 # A level may set a threshold of its own for some cells once the wires are routed: clock trunk
 # buffers (clock_trunk_vt in its clock settings) and other cells (final_vt in flow/LEVEL/final_vt.tcl,
-# which only this stage reads), each a list of instance and threshold. The thresholds share
-# footprint and pins, so the routed wires stay as they are.
+# which this stage reads), each a list of instance and threshold. The thresholds share footprint
+# and pins, so the routed wires stay as they are. A level's ECO stage may set the trunk's already,
+# so that its repair sees the clock arrivals of the final database; those are left as they are.
 if {[file exists flow/$level/final_vt.tcl]} {
     source flow/$level/final_vt.tcl
 }
-proc swap_thresholds {setting swaps} {
-    foreach {name vt} $swaps {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            error "$setting: no instance $name"
-        }
-        regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {} base
-        set master [[ord::get_db] findMaster [cell_name $base $vt]]
-        if {$master eq "NULL"} {
-            error "$setting: no master [cell_name $base $vt] for $name"
-        }
-        set old [[$inst getMaster] getName]
-        if {![$inst swapMaster $master]} {
-            error "$setting: $name could not take [$master getName]"
-        }
-        puts "$setting: $name from $old to [$master getName]"
-    }
-}
+source flow/lib/thresholds.tcl
 foreach setting {clock_trunk_vt final_vt} {
     if {[info exists $setting]} {
         swap_thresholds $setting [set $setting]

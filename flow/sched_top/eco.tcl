@@ -11,3 +11,14 @@
 # margin resized 4, and fast-corner hold from those ports stayed at 30 ps or more.
 set eco_setup_margin_ps 15
 set eco_hold_margin_ps 15
+
+# CLOCK TRUNK TRIMS BEFORE THE REPAIR
+# The final stage trims the trunk's leaf buffers by threshold (clock_trunk_vt in
+# flow/sched_top/final_vt.tcl): slice 2's two leaves go to SLVT, and its registers are clocked
+# about 10 ps earlier at slow. In top runs 10 and 11 the ECO repaired without them, and slice 2's
+# issue_ready input, about +16 ps there, came out of the final stage at +6.1 ps (flat timing +0.2 ps
+# at slow in run 11). The trims are set here, before the cells are noted, so that the repair
+# times the final clock arrivals; they change no wire, and the final stage finds them in place.
+source flow/lib/thresholds.tcl
+source flow/sched_top/final_vt.tcl
+swap_thresholds clock_trunk_vt $clock_trunk_vt

@@ -1,5 +1,6 @@
 # THRESHOLD SWAPS AT THE FINAL STAGE
-# Read by the final stage alone, so that a swap here runs that stage again and nothing before it.
+# Read by the final stage, and by the ECO stage for the clock trunk trims (clock_trunk_vt), which
+# it sets before its repair. A change to final_vt alone still runs the ECO stage again.
 # Each list holds instance and threshold; the thresholds share footprint and pins, so the routed
 # wires stay as they are.
 
