@@ -26,7 +26,7 @@ $$($(1)_800_DIR)/$(ECO800_STAGE).odb: $$($(1)_800_DIR)/$(ECO800_STAGE).stamp
 	$$($(1)_800_ENV) ECO_INPUT=$$($(1)_800_START) ECO_MARKERS=$$($(1)_800_START)/reports/5_route_drc.rpt \
 		$$(OPENROAD) -log $$($(1)_800_DIR)/logs/$(ECO800_STAGE).log flow/lib/eco_round.tcl
 
-$$($(1)_800_DIR)/final.odb: $$($(1)_800_DIR)/$(ECO800_STAGE).odb flow/lib/eco_final.tcl flow/lib/modes.tcl \
+$$($(1)_800_DIR)/final.odb: $$($(1)_800_DIR)/$(ECO800_STAGE).odb flow/lib/eco_final.tcl flow/lib/spef.tcl flow/lib/modes.tcl \
 		flow/$(1)/eco_800.tcl $(3)
 	$$($(1)_800_ENV) $$(OPENROAD) -log $$($(1)_800_DIR)/logs/8_final.log flow/lib/eco_final.tcl
 	$$($(1)_800_ENV) STAGE=final $$(OPENROAD) -log $$($(1)_800_DIR)/logs/8_final_shift.log flow/lib/modes.tcl \

@@ -82,7 +82,7 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 # empty recipe lets make plan the round from an empty build folder.
 $$($(1)_DIR)/reports/5_route_drc.rpt: $$($(1)_DIR)/5_route.odb ;
 
-$$($(1)_DIR)/5_route.spef: $$($(1)_DIR)/5_route.odb flow/lib/extract.tcl
+$$($(1)_DIR)/5_route.spef: $$($(1)_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/spef.tcl
 	$$($(1)_ENV) STAGE=5_route $$(OPENROAD) -log $$($(1)_DIR)/logs/5_route_extract.log flow/lib/extract.tcl
 
 $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb $$($(1)_DIR)/5_route.spef flow/lib/eco.tcl $$(wildcard flow/$(1)/eco.tcl) flow/lib/clock_tree.tcl $$(FLOW_LIB) \
@@ -94,7 +94,7 @@ $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_eco.log flow/lib/eco.tcl
 
 # The last hold repair reads the ECO stage's own routed wires, extracted in a session of their own.
-$$($(1)_DIR)/5_eco.spef: $$($(1)_DIR)/5_eco.odb flow/lib/extract.tcl
+$$($(1)_DIR)/5_eco.spef: $$($(1)_DIR)/5_eco.odb flow/lib/extract.tcl flow/lib/spef.tcl
 	$$($(1)_ENV) STAGE=5_eco $$(OPENROAD) -log $$($(1)_DIR)/logs/5_eco_extract.log flow/lib/extract.tcl
 
 $$($(1)_DIR)/5_hold.stamp: $$($(1)_DIR)/5_eco.odb $$($(1)_DIR)/5_eco.spef flow/lib/hold_fix.tcl flow/lib/clock_tree.tcl \
@@ -107,7 +107,7 @@ $$($(1)_DIR)/5_hold.odb: $$($(1)_DIR)/5_hold.stamp
 	$$($(1)_ENV) $$(OPENROAD) -log $$($(1)_DIR)/logs/5_hold.log flow/lib/hold_fix.tcl
 	@touch $$@
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_hold.odb flow/lib/final.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_hold.odb flow/lib/final.tcl flow/lib/spef.tcl flow/lib/clock_tree.tcl $$(FLOW_LIB) \
 		$$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/thresholds.tcl $$(wildcard flow/$(1)/final_vt.tcl) $$($(1)_SDC) $(3) FORCE
 	$$(call content_stamp,period=$$(CORE_PERIOD_PS))
 

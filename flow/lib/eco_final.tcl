@@ -35,7 +35,8 @@ file delete $build_dir/final.v.raw
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef.part
+source flow/lib/spef.tcl
+write_spef_undated $build_dir/final.spef.part
 foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef.part
 }

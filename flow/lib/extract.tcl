@@ -6,5 +6,5 @@ source flow/lib/database.tcl
 set stage $::env(STAGE)
 read_db $build_dir/$stage.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$stage.spef.part
-file rename -force $build_dir/$stage.spef.part $build_dir/$stage.spef
+source flow/lib/spef.tcl
+write_spef_undated $build_dir/$stage.spef

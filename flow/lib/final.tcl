@@ -58,21 +58,8 @@ foreach file {final.odb final.def final.v} {
 # PARASITICS
 # The kit has one set of extraction rules. It is read back for each corner on its own.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef.raw
-# The writer's date becomes a fixed text, so that the file's content, which later stages' stamps
-# read, is the same each time the same wires are extracted. The format needs the line.
-set source [open $build_dir/final.spef.raw]
-set spef [open $build_dir/final.spef.part w]
-while {[gets $source line] >= 0} {
-    if {[string match {\*DATE *} $line]} {
-        set line {*DATE "not recorded"}
-    }
-    puts $spef $line
-}
-close $source
-close $spef
-file delete $build_dir/final.spef.raw
-file rename -force $build_dir/final.spef.part $build_dir/final.spef
+source flow/lib/spef.tcl
+write_spef_undated $build_dir/final.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef
 }
