@@ -57,7 +57,6 @@ set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_connect
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 report_stage 4_cts
 report_clock_tree 4_cts

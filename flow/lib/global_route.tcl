@@ -4,6 +4,13 @@ source flow/$level/clock.tcl
 
 # SETUP
 open_stage 4_cts
+# MIRRORING
+# optimize_mirroring flips cells where that shortens their nets. Run in the clock-tree stage's own
+# session, after its repairs, it did not repeat: two runs from one placement, whose DEFs before it
+# were equal, flipped one register differently (top, u_sequencer/g_root[30].high_word[6]), and the
+# layouts parted from there. From a database read afresh it gave one result in every run, so it
+# runs here, first in this stage's session.
+optimize_mirroring
 set ::clock_tree_built 1
 read_constraints func
 set_cell_restrictions
