@@ -389,3 +389,48 @@ channels, ``view-check`` on the slice round (at most 0.9 ps), and the touched co
 the round's own requirement at ``core_rst_n``, and no fall arc) and at one clock-to-output arc
 (1.1 ps at ``esync_out_edge[6]``, typical). With the views of commit ccfcba6 it passes at every
 corner (at most 0.6 ps).
+
+Round 1 of the top on top run 11
+--------------------------------
+
+The top's round ran by ``make eco800`` (flow of commit 6d2d0ee) on top run 11 in the working
+build, at lower priority beside the release run; the slice's round is the one on slice run 6
+above, whose database and views were already in the build and were not made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - start, 1.25 ns
+     - 24,710
+     - -2.1
+     - -2.1
+     - +10.7
+   * - repaired
+     - 24,712
+     - +21.2
+     - 0
+     - +10.7
+   * - final, extracted
+     - 24,712
+     - +20.0
+     - 0
+     - +11.0
+
+The round changed 14 cells (2 added, 12 resized, 5 of them threshold swaps: 0.06 % of 24,710)
+and routed 1,637 nets again (29 of the changed cells' nets and 1,608 kept nets on M2 pin
+shapes) in a stage of 55.9 min at eight threads, leaving no marker.
+
+``signoff run signoff/sched_top_800.toml -D eco_build=build -D frozen_build=build -j 8`` (by
+hand, in a folder of its own) gave **SIGNOFF PASS** on ``sched_top_800``: 31 checks, setup
++18.7 ps, hold +11.0 ps, frozen, levels, equivalence, mutants, DRC and LVS among them, and the
+``record`` check within 2 % of runs/signoff.csv at 18 of 18 items. ``make own-checks-800``
+passed every check: flat setup +9.9 ps at slow and flat hold +8.7 ps at fast in both modes,
+spread 85.9 ps at slow and 72.0 ps at fast, scan shift (8 and 40 chains), four-state on the
+final netlists, SLVT (slice 1.19 %, top 0.91 %, chip 1.14 %), utilization, channels,
+``view-check`` and ``view-check-top`` at every corner (at most 0.9 ps), and the touched count
+(slice 0.22 %, top 0.06 %).

@@ -445,3 +445,60 @@ Every stage of both levels and both rounds, and every final GDS, is the same fil
    sched_top/final.gds             979d966a7c099137  979d966a7c099137  equal
    sched_top_800/final.gds         84b3829b5497a349  84b3829b5497a349  equal
    ==============================  ================  ================  =========
+
+A probe: routing the changed nets alone
+---------------------------------------
+
+A probe outside the flow tried the method of routing an ECO's changed nets alone, on the top's
+800 MHz round on top run 10 (17 cells changed). The round's own script was run up to its
+detailed route, from a copy of run 10's final database, and changed the same 17 cells (its
+instance list equal to the round's database). In a scratch session read from a DEF of that
+point, every net to be kept was made a special net, its wires special wiring, so that the router
+takes them as fixed; the router then routed the others, and their wiring was spliced back into
+the round's DEF. Everything ran on four threads at the lowest priority beside other runs, so its
+times are upper bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Nets routed
+     - Detailed route, wall
+     - Markers at the router's end
+     - Markers, ``drt::check_drc`` on the result
+     - Setup at slow / hold at fast, extracted (ps)
+   * - the round as the flow runs it (its log)
+     - 1,641 taken off, every net visited
+     - about 59 min at eight threads
+     - 0
+     - 247
+     - +20.71 / +10.99
+   * - A: the round's 1,641 nets routed, the rest held
+     - 1,641
+     - 22.8 min
+     - 10
+     - 484
+     - +19.26 / +10.13
+   * - B: the 33 nets of the changed cells routed, the rest held (kept M2 pin nets too)
+     - 33
+     - 2.3 min
+     - 0
+     - 255
+     - +18.21 / +10.40
+
+The routed database that the round starts from reads 255 markers in ``drt::check_drc`` (the
+router's own check; the router's route had left none). In probe B the held nets' wiring came
+back entry for entry as in the input DEF, and five markers are new (corner spacing between a
+changed net and a held one) where five of the input's are gone. In probe A all 249 new markers
+pair a changed net with a held one (219 corner spacing, 23 end-of-line keep-out): the router
+does not clear those against special wiring, which it may not move, and its last 26 iterations
+left ten markers standing. Read from the database rather than a DEF, the router stopped on the
+held nets' guides (DRT-0218), and with those cleared it crashed after 22.6 min (double free),
+before writing anything. No antenna check, GDS or sign-off was run on either result.
+
+So a route of the changed cells' own nets takes minutes rather than an hour, and the time of the
+whole-die passes comes from the nets that the stage takes off besides them: the kept nets on M2
+pin shapes across a gcell line, which the stage routes again so that the router cannot stop on a
+kept wire's pin (DRT-1231). In probe B those nets stayed as routed, and no such stop occurred.
+The flow does not use the method yet: its markers against held wiring need a repair pass, and
+the stage's sign-off is to be shown on it.
