@@ -502,3 +502,234 @@ pin shapes across a gcell line, which the stage routes again so that the router 
 kept wire's pin (DRT-1231). In probe B those nets stayed as routed, and no such stop occurred.
 The flow does not use the method yet: its markers against held wiring need a repair pass, and
 the stage's sign-off is to be shown on it.
+
+``make signoff`` from an empty build folder (commit 6d2d0ee)
+------------------------------------------------------------
+
+``make signoff`` ran once on a fresh clone of commit 6d2d0ee with an empty build folder, in a
+checkout beside which the locked limits stand, from 18:57:10 UTC on 2026-12-27, on the host
+above. The working build finished top run 11 and its round beside it at lower priority (with
+their sign-off runs), and top run 12 and short probes ran beside it later, so its times are upper
+bounds for a machine to itself. It ended after 282 min 56 s (at 23:40:06 UTC) with exit status 0:
+``signoff: every step passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/sched_slice.toml --release -j 3``
+     - SIGNOFF PASS, 29 checks (lock among them); setup +12.6 ps, hold +10.9 ps, as release 1.0
+   * - ``signoff run signoff/sched_top.toml --release -j 4``
+     - SIGNOFF PASS, 30 checks (lock, levels, record among them); setup +14.4 ps, hold +14.2 ps
+   * - ``signoff run signoff/sched_slice_800.toml --release -j 3``
+     - SIGNOFF PASS, 30 checks (lock, frozen); setup +4.7 ps, hold +11.1 ps, as release 1.0
+   * - ``signoff run signoff/sched_top_800.toml --release -j 8``
+     - SIGNOFF PASS, 31 checks (lock, frozen, levels); setup +18.1 ps, hold +14.2 ps
+   * - ``make own-checks``
+     - pass: scan shift (8 and 40 chains), four-state, flat setup +3.3 ps at slow, flat hold
+       +11.0 ps (func) and +12.1 ps (shift) at fast, spread 85.1 ps at slow and 74.1 ps at fast,
+       SLVT (slice 1.07 %, top 0.90 %, chip 1.04 %), utilization 51.84 %, channels, floorplan,
+       views of both levels (at most 0.9 ps), every selftest failing as it must
+   * - ``make own-checks-800``
+     - pass: flat setup +5.3 ps at slow, flat hold +11.1 ps at fast, spread 85.2 and 74.1 ps,
+       SLVT (slice 1.19 %, top 0.91 %, chip 1.14 %), views, touched slice 0.22 % and top 0.03 %
+
+Its critical path was the slice to its views (120 min: detailed route 51.1 min, ECO stage 51.6
+min), then the top to its views (101 min: detailed route 39.5, ECO stage 44.0), the top's round
+(35.7 min) and views, and the top round's sign-off (18.9 min). The slice's round (65.2 min on four
+threads) and the frozen revision's sign-off runs and own checks ran beside the top. The whole
+table of tool runs comes from ``build/stage_times.log`` by ``scripts/stage_time_table.sh``.
+
+It is not release 1.0.1. The slice's results repeat the working build's (both final GDS of the
+slice equal), but the top's do not: from the clock-tree stage on, the top is another layout than
+the working build's top run 11 of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Empty-folder run: cells, setup WNS, hold WNS (ps)
+     - Working build (run 11)
+   * - placement
+     - 21,740, +29.6, -30.2 (DEF equal)
+     - 21,740, +29.6, -30.2
+   * - clock tree
+     - 23,981, +10.6, -0.7 (DEF differs in one register's orientation)
+     - 23,981, +10.6, -0.7
+   * - global route, repaired
+     - 24,262, +1.7, +0.5
+     - 24,256, +2.3, +2.6
+   * - final, extracted
+     - 24,727, +15.8, +14.2
+     - 24,710, +6.1, +11.1
+
+The two clock-tree databases differ in one line of their DEFs: ``u_sequencer/g_root[30].high_word[6]``
+is placed ``FN`` in one and ``N`` in the other. Three probes found where:
+
+- The clock-tree stage, run twice from the working build's placement with a DEF written just
+  before its last command, ``optimize_mirroring``, and one just after: the DEFs before were
+  equal, those after differed in that register, one run giving the working build's and the other
+  the empty-folder run's. Two more runs with address randomization off (``setarch -R``) did the
+  same.
+- ``optimize_mirroring`` alone, in sessions that read a database saved just before it (three
+  databases from three runs of the stage, eight sessions on one and four threads): one result,
+  the empty-folder run's, every time.
+- With ``optimize_mirroring`` moved to the start of the global-route stage (commit e190ee0), two
+  runs of the top's clock-tree and global-route stages from the working build's placement gave
+  the empty-folder run's global-route database (DEF equal), and one run of the slice's gave slice
+  run 6's.
+
+So the mirror step depends on some state of the session that ran the repairs before it, which a
+DEF does not show and a database read afresh does not carry; which state it is has not been
+found. The release run's own checksums against the working build's are in the table below.
+
+``make stage-checksums`` in both build folders and ``make compare-checksums`` (the working build
+of 6d2d0ee as reference, the empty-folder run as the other; it failed, as it must on a
+difference), in SHA-256 prefixes of a DEF written from each stage database and of each GDS:
+
+==============================  ================  ================  =========
+File                            Reference         Other             Result
+==============================  ================  ================  =========
+sched_slice/2_floorplan.odb     0df32086407b8954  0df32086407b8954  equal
+sched_slice/3_place.odb         424548b3c93f19ce  424548b3c93f19ce  equal
+sched_slice/4_cts.odb           23aa2f00a5ffd26a  23aa2f00a5ffd26a  equal
+sched_slice/5_eco.odb           7398bb7722bd3551  7398bb7722bd3551  equal
+sched_slice/5_global_route.odb  253204602082a82a  253204602082a82a  equal
+sched_slice/5_hold.odb          7398bb7722bd3551  7398bb7722bd3551  equal
+sched_slice/5_route.odb         d9f7e1e6f30bf5d1  d9f7e1e6f30bf5d1  equal
+sched_slice/final.odb           836b35eb653255df  836b35eb653255df  equal
+sched_slice_800/7_eco1.odb      99a20cd7b40c7969  99a20cd7b40c7969  equal
+sched_slice_800/final.odb       d62e31185330aff8  d62e31185330aff8  equal
+sched_top/2_floorplan.odb       d473ac136278ab34  d473ac136278ab34  equal
+sched_top/3_place.odb           f9233ea3ef9e6469  f9233ea3ef9e6469  equal
+sched_top/4_cts.odb             a9c3a0574f1d6647  166cac3918d730a4  DIFFERENT
+sched_top/5_eco.odb             d6e5ecbcba260747  46b7c37f19b683f9  DIFFERENT
+sched_top/5_global_route.odb    209b5876fb36b7ea  a1fe299869822c5f  DIFFERENT
+sched_top/5_hold.odb            d6e5ecbcba260747  46b7c37f19b683f9  DIFFERENT
+sched_top/5_route.odb           c9abffaf4ce2bfc5  0626c7a72f20fdad  DIFFERENT
+sched_top/final.odb             5c80ba1086cc07ad  f73f78c57ca6cfe7  DIFFERENT
+sched_top_800/7_eco1.odb        452e99eea70754f7  aec21413e1a41d23  DIFFERENT
+sched_top_800/final.odb         15593bae780960df  fcceef1420b995d5  DIFFERENT
+sched_slice/final.gds           0262541f7f016d63  0262541f7f016d63  equal
+sched_slice_800/final.gds       fdd36effafae060c  fdd36effafae060c  equal
+sched_top/final.gds             6f2e25c906cabdb3  12012aae3a06f8f1  DIFFERENT
+sched_top_800/final.gds         5c525be82f4afe4a  5404cd63c08cfb4d  DIFFERENT
+==============================  ================  ================  =========
+
+Stage times of the run of 6d2d0ee
+---------------------------------
+
+Every tool run that make started, as ``scripts/stage_time_table.sh`` writes it from the run's
+``build/stage_times.log`` (the own checks' selftests among them, whose status 1 is the failure
+that each must show on its bad input):
+
+========  ========  =====================================================================================  =======  ======
+Start     End       Run                                                                                    Minutes  Status
+========  ========  =====================================================================================  =======  ======
+18:57:10  18:57:28  sched_top: 1_synth                                                                         0.3  0
+18:57:10  18:57:33  sched_slice: 1_synth                                                                       0.4  0
+18:57:33  18:57:53  sched_slice: 2_floorplan                                                                   0.3  0
+18:57:53  18:58:04  sched_slice: 2_floorplan_shift                                                             0.2  0
+18:58:05  18:59:22  sched_slice: 3_place                                                                       1.3  0
+18:59:22  18:59:40  sched_slice: 3_place_shift                                                                 0.3  0
+18:59:40  19:01:32  sched_slice: 4_cts                                                                         1.9  0
+19:01:32  19:08:06  sched_slice: 5_global_route                                                                6.6  0
+19:08:06  19:59:14  sched_slice: 5_route                                                                      51.1  0
+19:59:14  19:59:23  sched_slice: 5_route_extract                                                               0.1  0
+19:59:23  20:50:59  sched_slice: 5_eco                                                                        51.6  0
+20:50:59  20:51:07  sched_slice: 5_eco_extract                                                                 0.1  0
+20:51:07  20:51:59  sched_slice: 5_hold                                                                        0.9  0
+20:51:59  20:53:32  sched_slice: 6_final                                                                       1.6  0
+20:53:32  20:54:09  sched_slice: 6_final_shift                                                                 0.6  0
+20:54:09  20:54:14  sched_slice: abstract_lef                                                                  0.1  0
+20:54:09  20:57:06  sched_slice: abstract_slow                                                                 3.0  0
+20:54:10  20:57:03  sched_slice: abstract_typical                                                              2.9  0
+20:54:14  20:57:15  sched_slice: abstract_fast                                                                 3.0  0
+20:57:03  20:57:07  /opt/eda/bin/python3 /opt/orfs/flow/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds      0.1  0
+20:57:06  20:57:53  sched_slice: constraints_func                                                              0.8  0
+20:57:07  20:57:51  sched_slice: constraints_shift                                                             0.7  0
+20:57:15  22:02:29  sched_slice_800: 7_eco1                                                                   65.2  0
+20:57:51  21:18:20  signoff run sched_slice                                                                   20.5  0
+20:57:53  20:58:16  sched_top: 2_floorplan                                                                     0.4  0
+20:58:16  20:58:35  sched_top: 2_floorplan_shift                                                               0.3  0
+20:58:35  21:00:46  sched_top: 3_place                                                                         2.2  0
+21:00:46  21:01:06  sched_top: 3_place_shift                                                                   0.3  0
+21:01:06  21:05:15  sched_top: 4_cts                                                                           4.2  0
+21:05:15  21:10:08  sched_top: 5_global_route                                                                  4.9  0
+21:10:08  21:49:40  sched_top: 5_route                                                                        39.5  0
+21:49:40  21:49:51  sched_top: 5_route_extract                                                                 0.2  0
+21:49:51  22:33:51  sched_top: 5_eco                                                                          44.0  0
+22:02:29  22:03:52  sched_slice_800: 8_final                                                                   1.4  0
+22:03:52  22:04:24  sched_slice_800: 8_final_shift                                                             0.5  0
+22:04:24  22:04:26  /opt/eda/bin/python3 /opt/orfs/flow/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds      0.0  0
+22:04:24  22:04:28  sched_slice_800: abstract_lef                                                              0.1  0
+22:04:26  22:06:58  sched_slice_800: abstract_slow                                                             2.5  0
+22:04:28  22:06:48  sched_slice_800: abstract_typical                                                          2.3  0
+22:06:48  22:08:57  sched_slice_800: abstract_fast                                                             2.1  0
+22:06:58  22:07:30  sched_slice_800: constraints_func                                                          0.5  0
+22:07:30  22:07:55  sched_slice_800: constraints_shift                                                         0.4  0
+22:08:57  22:26:40  signoff run sched_slice_800                                                               17.7  0
+22:33:51  22:33:57  sched_top: 5_eco_extract                                                                   0.1  0
+22:33:57  22:34:28  sched_top: 5_hold                                                                          0.5  0
+22:34:28  22:36:06  sched_top: 6_final                                                                         1.6  0
+22:36:06  22:36:30  sched_top: 6_final_shift                                                                   0.4  0
+22:36:30  22:36:34  sched_top: abstract_lef                                                                    0.1  0
+22:36:30  22:36:38  /opt/eda/bin/python3 build/sched_slice/final.gds                                           0.1  0
+22:36:30  22:38:30  sched_top: abstract_slow                                                                   2.0  0
+22:36:34  22:38:28  sched_top: abstract_typical                                                                1.9  0
+22:36:38  22:38:34  sched_top: abstract_fast                                                                   1.9  0
+22:38:28  22:38:52  sched_top: constraints_func                                                                0.4  0
+22:38:30  22:38:54  sched_top: constraints_shift                                                               0.4  0
+22:38:34  23:14:14  sched_top_800: 7_eco1                                                                     35.7  0
+22:38:54  23:15:49  signoff run sched_top                                                                     36.9  0
+22:41:29  22:41:51  scan/sched_slice: 4_scan                                                                   0.4  0
+22:51:24  22:51:27  openroad scripts/check_targets.tcl                                                         0.1  0
+22:51:27  22:51:35  openroad scripts/check_targets.tcl                                                         0.1  0
+22:51:35  22:51:45  openroad scripts/check_targets.tcl                                                         0.2  1
+22:51:45  22:51:59  openroad scripts/check_targets.tcl                                                         0.2  1
+22:51:59  22:52:03  openroad scripts/check_targets.tcl                                                         0.1  1
+22:52:03  22:52:06  openroad scripts/check_floorplan.tcl                                                       0.1  0
+22:52:06  22:52:10  openroad scripts/check_floorplan.tcl                                                       0.1  0
+22:52:10  22:52:12  openroad scripts/check_floorplan.tcl                                                       0.0  1
+22:52:12  22:52:16  openroad scripts/check_floorplan.tcl                                                       0.1  1
+22:52:16  22:52:18  openroad scripts/check_floorplan.tcl                                                       0.0  1
+22:52:18  22:52:21  openroad scripts/check_floorplan.tcl                                                       0.1  1
+22:52:22  22:52:24  openroad scripts/check_floorplan.tcl                                                       0.0  1
+22:52:24  22:52:27  openroad scripts/check_floorplan.tcl                                                       0.1  1
+22:52:27  22:52:31  openroad scripts/check_floorplan.tcl                                                       0.1  1
+22:52:31  22:52:33  openroad scripts/check_floorplan.tcl                                                       0.0  1
+22:52:33  22:52:36  openroad scripts/check_floorplan.tcl                                                       0.1  1
+22:52:36  22:52:38  openroad scripts/check_floorplan.tcl                                                       0.0  1
+22:52:38  22:52:39  /opt/eda/bin/python3 /opt/orfs/flow/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds       0.0  1
+22:52:39  22:52:39  /opt/eda/bin/python3 /opt/orfs/flow/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds       0.0  1
+22:52:39  22:52:40  /opt/eda/bin/python3 /opt/orfs/flow/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds       0.0  1
+22:52:40  22:53:43  openroad scripts/view_check.tcl                                                            1.1  0
+22:53:51  22:55:00  openroad scripts/view_check.tcl                                                            1.1  0
+22:55:08  22:56:15  openroad scripts/view_check.tcl                                                            1.1  0
+22:56:23  22:57:30  openroad scripts/view_check.tcl                                                            1.1  0
+22:57:38  22:58:46  openroad scripts/view_check.tcl                                                            1.1  0
+22:58:56  22:59:55  openroad scripts/view_check.tcl                                                            1.0  0
+23:00:04  23:01:16  openroad scripts/view_check.tcl                                                            1.2  0
+23:14:14  23:16:54  sched_top_800: 8_final                                                                     2.7  0
+23:16:54  23:17:41  sched_top_800: 8_final_shift                                                               0.8  0
+23:17:41  23:17:51  /opt/eda/bin/python3 build/sched_slice_800/final.gds                                       0.2  0
+23:17:41  23:18:13  sched_top_800: constraints_func                                                            0.5  0
+23:17:41  23:18:14  sched_top_800: constraints_shift                                                           0.6  0
+23:17:51  23:17:56  sched_top_800: abstract_lef                                                                0.1  0
+23:17:56  23:20:50  sched_top_800: abstract_slow                                                               2.9  0
+23:18:13  23:21:06  sched_top_800: abstract_typical                                                            2.9  0
+23:18:14  23:21:14  sched_top_800: abstract_fast                                                               3.0  0
+23:21:15  23:40:06  signoff run sched_top_800                                                                 18.9  0
+23:28:44  23:28:47  openroad scripts/check_targets.tcl                                                         0.1  0
+23:28:47  23:28:56  openroad scripts/check_targets.tcl                                                         0.1  0
+23:28:56  23:30:05  openroad scripts/view_check.tcl                                                            1.1  0
+23:30:12  23:31:14  openroad scripts/view_check.tcl                                                            1.0  0
+23:31:20  23:32:22  openroad scripts/view_check.tcl                                                            1.0  0
+23:32:29  23:33:33  openroad scripts/view_check.tcl                                                            1.1  0
+23:33:44  23:34:43  openroad scripts/view_check.tcl                                                            1.0  0
+23:34:52  23:35:48  openroad scripts/view_check.tcl                                                            0.9  0
+23:35:56  23:36:03  openroad scripts/eco_count.tcl                                                             0.1  0
+23:36:03  23:36:23  openroad scripts/eco_count.tcl                                                             0.3  0
+23:36:23  23:36:34  openroad scripts/eco_count.tcl                                                             0.2  1
+========  ========  =====================================================================================  =======  ======

@@ -102,3 +102,11 @@ top_final_14,sched_top,final (extracted; run 10; signoff run SIGNOFF PASS setup 
 top800_round_3,sched_top_800,800 MHz round on top run 10 (final extracted; signoff run SIGNOFF PASS setup +18.9; flat setup +9.9 hold +8.7),1250,24712,3446,79.84,20.71,0.00,10.99,0,0,eco800.rst
 empty_15043ac_slice,sched_slice,final: make signoff from an empty folder at 15043ac (every stage DEF equal to the working build; signoff run SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.15,0,0,rebuild.rst
 empty_15043ac_top,sched_top,final: make signoff from an empty folder at 15043ac (top run 10 repeated; signoff run SIGNOFF PASS; flat setup -1.8),1300,24710,3446,79.84,4.68,0.00,11.14,0,0,rebuild.rst
+top_eco_15,sched_top,ECO repaired (run 11: 15 ps setup margin; 424 hold buffers),1300,24710,3446,79.84,15.83,0.00,15.00,,0,top_route.rst
+top_final_15,sched_top,final (extracted; run 11; signoff run SIGNOFF PASS setup +2.5; flat setup +0.2 hold +8.8),1300,24710,3446,79.84,6.09,0.00,11.14,0,0,top_route.rst
+top800_round_4,sched_top_800,800 MHz round on top run 11 (final extracted; signoff run SIGNOFF PASS setup +18.7; flat setup +9.9 hold +8.7),1250,24712,3446,79.84,19.98,0.00,10.99,0,0,eco800.rst
+top_final_16,sched_top,final (extracted; run 12: trunk trims before the ECO repair; flat setup +11.4 hold +11.0; not signed off),1300,24716,3446,79.84,14.35,0.00,13.01,0,0,top_route.rst
+empty_6d2d0ee_slice,sched_slice,final: make signoff from an empty folder at 6d2d0ee (slice run 6 repeated; SIGNOFF PASS),1300,26608,3673,51.84,12.59,0.00,10.15,0,0,rebuild.rst
+empty_6d2d0ee_top,sched_top,final: make signoff from an empty folder at 6d2d0ee (not run 11: one register mirrored otherwise at the clock tree; SIGNOFF PASS setup +14.4; flat setup +3.3),1300,24727,3447,79.85,15.77,0.00,14.20,0,0,rebuild.rst
+empty_6d2d0ee_slice800,sched_slice_800,round: make signoff from an empty folder at 6d2d0ee (SIGNOFF PASS),1250,26615,3673,51.84,4.67,0.00,10.10,0,0,rebuild.rst
+empty_6d2d0ee_top800,sched_top_800,round: make signoff from an empty folder at 6d2d0ee (SIGNOFF PASS setup +18.1; flat setup +5.3; 0.03 % touched),1250,24729,3448,79.85,20.02,0.00,14.16,0,0,rebuild.rst

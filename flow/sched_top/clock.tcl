@@ -27,8 +27,8 @@ set clock_replica_offset 1.62
 # and 3 at the slow corner (top run 5, flat timing), which put the spread across the hierarchy
 # at 101.5 ps.
 set clock_trunk_leaf_offset 0.81
-# The trunk's leaf buffers are trimmed by threshold at the final stage: clock_trunk_vt in
-# flow/sched_top/final_vt.tcl, which only that stage reads.
+# The trunk's leaf buffers are trimmed by threshold: clock_trunk_vt in flow/sched_top/final_vt.tcl,
+# which the ECO stage sets before its repair and the final stage finds in place.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_corners {slow fast}
 set clock_balance_target 15.0

@@ -16,41 +16,57 @@ macros.
 **Release 1.0 is commit df33999**, and it stands as handed over: one `make
 signoff` on a clean checkout of that commit passed (exit 0, 90 min 36 s, on
 2026-12-26), but its build folder already held every result, so that run
-rebuilt nothing. Release 1.0's top could not be rebuilt from its commit. A
-rebuild of the same flow from an empty build folder left top run 9 at its
-global-route stage (23,773 cells against 23,759), and ended as a different
-layout. The cause since found is glibc's choice of routines by the host's
-instruction set (`runs/rebuild.rst`). Release 1.0's databases no longer
-exist. **Release 1.0.1, which is to replace it, has not been made.**
+rebuilt nothing. Release 1.0's top could not be rebuilt from its commit: a
+rebuild from an empty build folder left top run 9 at its global-route stage
+and ended as a different layout (`runs/rebuild.rst`). Release 1.0's
+databases no longer exist. **Release 1.0.1, which is to replace it, has not
+been made.**
 
-What the work towards 1.0.1 gives at commit ccfcba6, from the working
-build of that flow. Its stage databases are those of commit 15043ac's
-flow: the commits after it change make rules, the top's views and the
-records. The commits after ccfcba6 change records only.
+`make signoff` from an empty build folder at commit 6d2d0ee passed (exit 0,
+every step, in 282 min 56 s on 2026-12-27, with other runs beside it):
 
-| Configuration | `signoff run --release` | Own checks |
+| Configuration | `signoff run --release` (empty-folder run of 6d2d0ee) | Own checks |
 |---|---|---|
-| `sched_slice` (slice run 6, rebuilt from an empty folder) | **SIGNOFF PASS**, 29 checks, setup +12.6 ps, hold +10.9 ps | its own pass (scan shift, SLVT, utilization, `view-check`) |
-| `sched_top` (top run 10) at 1.30 ns | **SIGNOFF PASS**, 30 checks, setup +1.2 ps, hold +11.1 ps | **flat setup -1.8 ps fails** (`issue3_ready` through three hold buffers into slice 3's issue queue); the rest pass |
-| `sched_slice_800` (round on slice run 6) | **SIGNOFF PASS**, 30 checks, setup +4.7 ps, hold +11.1 ps | its own pass (as above, and the touched count, 0.22 %) |
-| `sched_top_800` (round on top run 10) at 1.25 ns | **SIGNOFF PASS**, 31 checks, setup +18.9 ps, hold +11.0 ps, 0.07 % touched | pass (flat setup +9.9 ps, hold +8.7 ps; `view-check-top` with the views of ccfcba6) |
+| `sched_slice` (slice run 6) | **SIGNOFF PASS**, 29 checks, setup +12.6 ps, hold +10.9 ps | pass (scan shift, four-state, SLVT, utilization, `view-check`) |
+| `sched_top` at 1.30 ns | **SIGNOFF PASS**, 30 checks, setup +14.4 ps, hold +14.2 ps | pass (flat setup +3.3 ps at slow, flat hold +11.0 ps at fast, spread 85.1 ps; `view-check-top`) |
+| `sched_slice_800` (round on slice run 6) | **SIGNOFF PASS**, 30 checks, setup +4.7 ps, hold +11.1 ps | pass (and 0.22 % touched) |
+| `sched_top_800` at 1.25 ns | **SIGNOFF PASS**, 31 checks, setup +18.1 ps, hold +14.2 ps | pass (flat setup +5.3 ps, hold +11.1 ps; 0.03 % touched) |
 
-So the frozen revision's top is not closed: it signs off, but flat timing
-across the hierarchy misses by 1.8 ps. The 800 MHz revision passes its
-sign-off and own checks on both levels. `make signoff` from an empty build
-folder ran once (commit 15043ac). It repeated the working build at every
-stage, but it is not a release. Its 800 MHz steps could not be planned
-(fixed in 564ecc3), and its own checks failed at flat timing and at the
-top's views (fixed in ccfcba6). `runs/rebuild.rst` has the record, the
-stage times and the checksum table.
+It is not release 1.0.1, because its top does not repeat the working build
+of the same commit. The slice and its round came out as the working
+build's, but the top's clock-tree stage placed one register mirrored
+(`u_sequencer/g_root[30].high_word[6]`), and from there the top is another
+layout than the working build's top run 11. The step that did not repeat
+is `optimize_mirroring` at the end of the clock-tree stage. Run in a
+session that reads its database afresh, it gave one result every time.
+Commit e190ee0 moves it to the start of the global-route stage. Two runs
+with that change gave the empty-folder run's global-route database at the
+top, and slice run 6's at the slice (`runs/rebuild.rst`).
 
-`runs/signoff.csv` now holds top run 10's figures and its round's, from
-`signoff run --record` by hand on the working build (SIGNOFF PASS, 29 and
-30 checks; the `record` check is not applicable in a recording run). The
-table below is release 1.0's (slice run 6, top run 9), from its run
-(`runs/release.rst`). For top run 10 and its round, the figures are the
-ones in the table above and in `runs/top_route.rst` and `runs/eco800.rst`;
-the rest of this table has not been written out again for them.
+The working build of 6d2d0ee (top run 11, `runs/top_route.rst`, and its
+round, `runs/eco800.rst`) also signs off at both revisions: `sched_top`
+SIGNOFF PASS (setup +2.5 ps, hold +11.1 ps), `sched_top_800` SIGNOFF PASS
+(+18.7 ps, +11.0 ps), and every own check of both revisions passes (scan
+shift once run again alone, after two makes had raced in one folder), flat
+setup at 1.30 ns by only +0.2 ps. The cause of that thin margin is that the
+final stage trims the clock trunk by threshold after the ECO stage has
+repaired. Commit abc5f02 sets the trims before the repair. Top run 12 (run
+11's route, its own build folder) then came out at +14.4 ps final and
++11.4 ps flat setup, where run 11 had +6.1 and +0.2 ps. Its sign-off and
+round were not run.
+
+The commits after 6d2d0ee change the flow (abc5f02, the trunk trims; 1aa8a5c,
+SPEF files without a date, so that a fresh checkout does not redo the ECO
+stage on unchanged wires; e190ee0, the mirror step) and the records. The
+flow at the head of `main` has not been run from an empty folder. Only the
+parts named above have been run.
+
+`runs/signoff.csv` holds top run 10's figures and its round's; the `record`
+check of every run above passed against it (within 2 %). The table below
+is release 1.0's (slice run 6, top run 9), from its run (`runs/release.rst`).
+The figures of the runs since then are the ones above and in
+`runs/top_route.rst`, `runs/eco800.rst` and `runs/rebuild.rst`. The rest of
+this table has not been written out again for them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,33 +116,31 @@ with the same figures.
 
 Open:
 
-- Release 1.0.1 is not made. It needs the frozen revision's top closed
-  (below), then one `make signoff` from an empty build folder on the final
-  commit, whose stage checksums equal the working build's.
-- Top run 10 at 1.30 ns misses flat setup by 1.8 ps at slow (`make
-  flat-timing`): `issue3_ready` passes three SLVT hold buffers at the top
-  (76 ps) and then slice 3's issue queue to a clock-gate enable. The
-  sign-off command gives the same path +1.2 ps through the slice's view,
-  the flow's final report +4.7 ps. The top's ECO stage repairs setup only
-  to its 5 ps margin, and flat timing reads this path 6.5 ps worse than
-  the flow does. Flat hold from `issue3_ready` is +41.9 ps at the fast
-  corner, so one of the three buffers (about 15 ps each there) is more than
-  hold needs. A fix at that cause is a new top run and has not been made:
-  fewer hold buffers on the issue ports where flat hold allows, or a wider
-  setup margin at the slices' inputs in the top's ECO stage.
+- Release 1.0.1 is not made. It needs one `make signoff` from an empty
+  build folder at the head of `main`, in a checkout that sees the locked
+  limits, whose stage checksums equal those of the working build of the
+  same commit (`make compare-checksums`). The run of 6d2d0ee took 283 min
+  with other runs beside it, inside the five hours.
+- Top run 12 (the trunk trims before the ECO repair) has not been signed
+  off, and its round has not been run. The next empty-folder run builds the
+  top again, so the top that release 1.0.1 hands over is that run's.
+- Why `optimize_mirroring` gave another result in the session that ran the
+  repairs is not known. It is a matter of the tool, and the flow now runs it
+  first in the global-route stage's session. The placement stage still ends
+  with it after its repairs. Its databases have repeated in every comparison
+  so far (both levels, `runs/rebuild.rst`), but it is open to the same fault.
 - The ECO routes cost as much as a full detailed route. Iterations 0 to 2
-  run in the router's incremental mode over every worker of the die, and
-  skip the nets that still have wires. Each one takes longer than the same
-  iteration of a full route (the top's ECO stage: 17.4 and 22.4 min for
-  iterations 0 and 1; its detailed route: 8.2 and 13.8 min). Nothing is
-  changed yet (`runs/rebuild.rst`).
-- The five hours of a rebuild from an empty folder are not shown. In the
-  run of commit 15043ac, with the working build beside it, the frozen
-  revision took 223 min to the top's views, and `make signoff` ended
-  after 260 min (exit 2). The 800 MHz rounds could not be planned in that
-  run.
-- Thin setup margins: the top's sign-off setup is +1.2 ps at 1.30 ns, and
-  the slice's 800 MHz round has +4.7 ps after its route.
+  run over every worker of the die. A probe routed the changed cells' own
+  nets alone, with the rest held as special wiring: 33 nets took 2.3 min
+  with no new kind of marker. The flow does not do this yet
+  (`runs/rebuild.rst`).
+- Two makes in one build folder can run the same stamp rule at once. One
+  such pair failed with `mv: cannot stat ...1_synth.stamp.new`, and both
+  ran the slice's synthesis again (the own checks and a round, started by
+  hand). `make signoff` starts `own-checks` and `own-checks-800` as
+  sub-makes; in the run of 6d2d0ee they did not overlap.
+- Thin setup margins: the slice's 800 MHz round has +4.7 ps after its
+  route; flat setup of the empty-folder run's top is +3.3 ps at 1.30 ns.
 - The hold-buffer keep of the ECO stage is set for the slice alone; the
   top's ECO stage does without it.
 
