@@ -1,7 +1,7 @@
 // AHB-Lite slave on hclk and the toggle handshake that carries each transfer to the core domain.
 module sched_ahb_bridge (
     input  logic        hclk,
-    input  logic        hclk_rst_n,         // from the hclk reset synchronizer
+    input  logic        hclk_rst_n,         // registered after the hclk reset synchronizer
     input  logic        hsel,
     input  logic [31:0] haddr,
     input  logic        htrans_active,      // htrans[1]: NONSEQ or SEQ
@@ -47,6 +47,8 @@ module sched_ahb_bridge (
     logic        held_write;
     logic        held_bad;
     logic [31:0] held_wdata;
+    logic        transfer_ready;
+    logic        transfer_error;
 
     // core side
     logic        request_c;
@@ -103,41 +105,47 @@ module sched_ahb_bridge (
     end
 
     // Request toggle
-    // Without an armed core the toggle copies the acknowledge, and a leftover difference cannot be read as a request.
+    // Without an armed core the toggle copies the acknowledge. An hclk reset holds it while the core is
+    // armed, because the core may be performing the request, and its acknowledge then matches the toggle.
     assign send = ((state == DATA) & ~held_bad & core_rst_n_h & armed_h) |
                   ((state == WAIT_ARM) & core_rst_n_h & armed_h);
 
     always_ff @(posedge hclk) begin
-        if (!hclk_rst_n || !armed_h) begin
+        if (!armed_h) begin
             request <= ack_h;
-        end else if (send) begin
+        end else if (hclk_rst_n && send) begin
             request <= ~request;
         end
     end
 
     // Transfer sequence and response
+    // The reset reaches these registers one hclk edge after the synchronizer, so the port shows ready
+    // and OKAY from the reset register's edge on.
+    assign hreadyout = transfer_ready | ~hclk_rst_n;
+    assign hresp     = transfer_error & hclk_rst_n;
+
     always_ff @(posedge hclk) begin
         if (!hclk_rst_n) begin
-            state     <= IDLE;
-            hreadyout <= 1'b1;
-            hresp     <= 1'b0;
-            hrdata    <= 32'd0;
+            state          <= IDLE;
+            transfer_ready <= 1'b1;
+            transfer_error <= 1'b0;
+            hrdata         <= 32'd0;
         end else begin
             hrdata <= 32'd0;
             case (state)
                 IDLE: begin
-                    hresp <= 1'b0;
+                    transfer_error <= 1'b0;
                     if (address_phase) begin
-                        state     <= DATA;
-                        hreadyout <= 1'b0;
+                        state          <= DATA;
+                        transfer_ready <= 1'b0;
                     end else begin
-                        hreadyout <= 1'b1;
+                        transfer_ready <= 1'b1;
                     end
                 end
                 DATA: begin
                     if (held_bad || !core_rst_n_h) begin
-                        state <= ERROR;
-                        hresp <= 1'b1;
+                        state          <= ERROR;
+                        transfer_error <= 1'b1;
                     end else if (armed_h) begin
                         state <= WAIT_ACK;
                     end else begin
@@ -146,8 +154,8 @@ module sched_ahb_bridge (
                 end
                 WAIT_ARM: begin
                     if (!core_rst_n_h) begin
-                        state <= ERROR;
-                        hresp <= 1'b1;
+                        state          <= ERROR;
+                        transfer_error <= 1'b1;
                     end else if (armed_h) begin
                         state <= WAIT_ACK;
                     end
@@ -155,21 +163,21 @@ module sched_ahb_bridge (
                 WAIT_ACK: begin
                     if (ack_h == request) begin
                         if (done_error) begin
-                            state <= ERROR;
-                            hresp <= 1'b1;
+                            state          <= ERROR;
+                            transfer_error <= 1'b1;
                         end else begin
-                            state     <= IDLE;
-                            hreadyout <= 1'b1;
-                            hrdata    <= done_rdata;
+                            state          <= IDLE;
+                            transfer_ready <= 1'b1;
+                            hrdata         <= done_rdata;
                         end
                     end else if (!core_rst_n_h || !armed_h) begin
-                        state <= ERROR;
-                        hresp <= 1'b1;
+                        state          <= ERROR;
+                        transfer_error <= 1'b1;
                     end
                 end
                 ERROR: begin
-                    state     <= IDLE;
-                    hreadyout <= 1'b1;
+                    state          <= IDLE;
+                    transfer_ready <= 1'b1;
                 end
                 default: state <= IDLE;
             endcase
@@ -212,7 +220,8 @@ module sched_ahb_bridge (
     end
 
     // Operation
-    assign start = armed & (request_c != ack) & ~busy;
+    // No operation starts once the core side sees the hclk reset, in the cycle before armed falls.
+    assign start = armed & hclk_rst_n_c & (request_c != ack) & ~busy;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin

@@ -17,6 +17,7 @@ module sched_regs (
     input  logic             mismatch,
     output logic             mismatch_clear,
     input  logic             edge_open,
+    input  logic             edge_close,
     input  logic [3:0]       slice_draining,
 
     input  logic [39:0]      current_time,
@@ -83,6 +84,7 @@ module sched_regs (
     logic mapped;
     logic table_access;
     logic active;
+    logic [2:0]  closed_recently;   // close pulses of the last three cycles
     logic refused;
     logic capture_hit;
     logic immediate;
@@ -118,7 +120,7 @@ module sched_regs (
 
     assign mapped       = ~req_addr_high & (register_mapped | root_space | period_space | trace_space | slice_space);
     assign table_access = (req_write & (time_low | time_high)) | root_space | period_space | slice_space;
-    assign active       = run | sequencer_active | edge_open | (|slice_draining);
+    assign active       = run | sequencer_active | edge_open | edge_close | (|closed_recently) | (|slice_draining);
     assign refused      = ~mapped | (table_access & active);
 
     assign root_select = {address[9], address[7:4]};
@@ -128,6 +130,18 @@ module sched_regs (
     assign capture_hit = trace_captured_valid & (trace_captured_entry == log_entry);
     assign immediate   = register_mapped | root_space | (trace_space & (req_write | (address[2] & capture_hit)));
     assign accepted    = (state == IDLE) & req_valid & ~refused;
+
+    // CLOSE WINDOW
+    // A slice shows draining from the 3rd cycle after the close pulse, and its map reads start after
+    // that. The scheduler stays active from the close pulse on, so that no table request reaches a
+    // slice between the close and its draining.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            closed_recently <= 3'd0;
+        end else begin
+            closed_recently <= {closed_recently[1:0], edge_close};
+        end
+    end
 
     // READ VALUES
     always_comb begin

@@ -76,6 +76,7 @@ module sched_top (
     logic rst_tree2;
     logic rst_tree3;
     logic hclk_rst_n;
+    logic hclk_rst_tree;
 
     sched_reset_sync u_core_rst_sync (
         .clk       (core_clk),
@@ -98,6 +99,12 @@ module sched_top (
         .test_mode (test_mode),
         .rst_n     (hclk_rst_n)
     );
+
+    // The synchronizer clears its output as soon as hresetn falls. Registered once more, the reset
+    // reaches every register of the bridge's hclk side at one hclk edge, through a timed path.
+    always_ff @(posedge hclk) begin
+        hclk_rst_tree <= hclk_rst_n;
+    end
 
     // SLICE SIGNALS
     logic [3:0]             slice_edge_ready;
@@ -411,6 +418,7 @@ module sched_top (
         .mismatch         (mismatch),
         .mismatch_clear   (mismatch_clear),
         .edge_open        (edge_open),
+        .edge_close       (edge_close),
         .slice_draining   (slice_draining),
         .current_time     (current_time),
         .time_low_write   (time_low_write),
@@ -447,7 +455,7 @@ module sched_top (
     // AHB BRIDGE
     sched_ahb_bridge u_ahb_bridge (
         .hclk            (hclk),
-        .hclk_rst_n      (hclk_rst_n),
+        .hclk_rst_n      (hclk_rst_tree),
         .hsel            (hsel),
         .haddr           (haddr),
         .htrans_active   (htrans[1]),
