@@ -78,7 +78,7 @@ reason = "request and acknowledge toggles and the core side's armed flag, each t
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst_sync.stage2", "u_hclk_rst_sync.stage2"]
+from = ["u_core_rst_sync.stage2", "hclk_rst_tree"]
 reason = "each domain's reset state, seen by the other domain through a two-flop synchronizer"
 
 [[crossing]]
@@ -90,5 +90,5 @@ reason = "request payload, held while the request is outstanding and taken by th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.done_error", "u_ahb_bridge.done_rdata"]
-to = ["u_ahb_bridge.hrdata", "u_ahb_bridge.hreadyout", "u_ahb_bridge.hresp", "u_ahb_bridge.state"]
+to = ["u_ahb_bridge.hrdata", "u_ahb_bridge.transfer_ready", "u_ahb_bridge.transfer_error", "u_ahb_bridge.state"]
 reason = "response, held by the core side and taken on the hclk side after the synchronized acknowledge toggle"

@@ -80,9 +80,12 @@ set_output_delay {*}$ahb -max [expr {0.50 * $hclk_period}] [get_ports {scan_out[
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[39]}]
 
 # ASYNCHRONOUS RESETS
-# core_rst_n and hresetn only reach their reset synchronizers, which take them at any time.
-# Each is bounded to one core period so that it reaches both flops of its synchronizer in the
-# same cycle, and has no hold check because it is asynchronous to every clock.
+# core_rst_n and hresetn only reach the asynchronous clears of their reset synchronizers, which
+# take them at any time. Each is bounded to one core period so that it reaches both flops of its
+# synchronizer in the same cycle, and has no hold check because it is asynchronous to every clock.
+# A synchronizer's output is taken by one register of its own clock (rst_tree1, hclk_rst_tree) and
+# by the other clock's two-flop synchronizer, so every other register sees a reset through a path
+# timed to its own clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 

@@ -51,8 +51,9 @@ set_output_delay {*}$core -max [expr {0.30 * $shift_period}] $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # ASYNCHRONOUS RESETS
-# Test mode routes core_rst_n and hresetn past their synchronizers. They stay asynchronous to
-# both clocks, so they keep the functional bound of one core period and no hold check.
+# Test mode routes core_rst_n and hresetn past their synchronizers to the first register of each
+# reset pipeline. They stay asynchronous to both clocks, so they keep the functional bound of one
+# core period and no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
