@@ -136,26 +136,39 @@ Each case held for the plan as it then stood, and each is fixed.
      - After a reset the two toggles can swap values (R = 0, A = 1), which
        hangs the bus or creates a transfer.
      - serious
-     - Only the request side copies; the acknowledge toggle is reset 8 cycles
-       after the core logic, once the ``hclk`` side has seen the core
-       disarmed; the core arms only when it sees the toggles equal.
-     - ``reset_core``, ``reset_hclk``, ``reset_both``
+     - Only the request side copies, and only while the core side is not
+       armed, so an ``hclk`` reset never takes back a request that the core
+       may be performing. The acknowledge toggle is reset 8 cycles after the
+       core logic, once the ``hclk`` side has seen the core disarmed. The core
+       arms only when it sees the toggles equal, and starts no request once it
+       sees the ``hclk`` reset. A transfer cut off by either reset is
+       performed once or not at all.
+     - ``reset_core``, ``reset_hclk`` (``hresetn`` falling at 50 ps steps
+       across a write's crossing, with an assertion that every request to the
+       register block follows a transfer of its own), ``reset_both``
    * - S3
      - With ``issue2_ready`` low a closed list still needs map reads, but the
        top sees the scheduler stopped and lets software rewrite the map.
      - serious
-     - Registered slice output ``draining``. ``STATUS.active`` stays 1, and
-       table accesses get ERROR, until no slice is draining.
+     - Registered slice output ``draining``, high from the 3rd cycle after
+       the close pulse. ``STATUS.active`` is 1 from the close pulse on, and
+       table accesses get ERROR, until no slice is draining. No table request
+       reaches a slice while its compactor reads the map.
      - ``drain`` (a MAP write gets ERROR until the list has been read; the
-       issued descriptors are the old map's)
+       issued descriptors are the old map's; stops repeated with table writes
+       and ``STATUS`` reads from the close on, every MAP word read back)
    * - S4
      - An ``hclk`` reset clears the crossing's address and data while the
        core is taking them, so a partly cleared write lands at a wrong
        address.
      - serious
      - The crossing's payload registers have no reset and load only while no
-       request is outstanding.
-     - ``reset_hclk``, ``reset_both`` (shadow of every write read back)
+       request is outstanding. The bridge's ``hclk`` side takes its reset from
+       one register after the synchronizer, so the payload, the request
+       toggle and the state see the reset at the same ``hclk`` edge.
+     - ``reset_hclk``, ``reset_both`` (shadow of every write read back);
+       ``make reset-paths`` (a reset pin's asynchronous fall reaches only
+       the first register after its synchronizer)
    * - S5
      - A 64-bit trace record read as two words while the log wraps combines
        two edges.

@@ -175,7 +175,8 @@ edge goes through the same steps.
    (modulo 2^40). If the go differs from the proposal in any bit,
    ``STATUS.mismatch`` is set and stays set until it is cleared. A go may name
    a disabled root, which is executed the same way and stays disabled.
-3. **Edge.** The go starts one edge in all four slices in the same cycle. In
+3. **Edge.** The go starts one edge in all four slices in the cycle after the
+   go is taken. In
    each slice, group ``g`` becomes pending if ``GROUP[g].root`` equals the
    go's root, ``GROUP[g].rise`` (for a rising go) or ``GROUP[g].fall`` (for a
    falling go) is set, and bit ``g`` of the slice's enable vector for this
@@ -240,7 +241,8 @@ Edge start and close
 A slice takes the next vector from ``enable{k}_vector`` into a holding register
 whenever that register is empty (``enable{k}_ready`` high). It shows
 ``edge_ready`` to the top only while it holds a vector, has no edge open and
-its spare list buffer is free. The slice keeps its own record of the open edge,
+its spare list buffer is free (the list closed last has started its map reads,
+which waits until the list before it has left the issue port). The slice keeps its own record of the open edge,
 from the start pulse to the close pulse as it registers them, so ``edge_ready``
 cannot rise before the slice itself has seen the close. The top starts an
 edge only when all four slices show ready, and then starts all of them in the
@@ -257,7 +259,8 @@ Edge close
 The top keeps an edge open until, for 4 consecutive cycles, no slice shows
 ``busy`` and the router holds no activation. The cycle of the start pulse is
 not counted. A slice shows ``busy`` in the second cycle after a start pulse,
-and while it has a pending group, a pick whose reads are in flight, an
+and while it has a pending group, a pick whose reads are in flight (the two
+cycles after the pick), an
 activation in its input or output registers, or, while an edge is open, a
 previous list that has not been completely read from the map. The 4-cycle
 window covers the one cycle in which an activation has left the router and the
@@ -288,9 +291,10 @@ never change while ``ready`` is low, and ``valid`` never depends on ``ready``.
 * Lists leave in edge order, one after the other, and a list is never mixed
   with the next.
 * A beat without ``issue{k}_last`` carries at least one descriptor.
-* At most 32 descriptors are held in the queue, 8 for each lane. With
-  ``ready`` held high and no stall, each lane delivers one descriptor per
-  cycle once its first descriptor has arrived.
+* At most 32 descriptors are held in the queue, 8 for each lane (the beat on
+  the port included). With ``ready`` held high and no stall, each lane
+  delivers one descriptor of a list per cycle once the list's first
+  descriptor on that lane has arrived.
 
 Enable port
 -----------
@@ -312,7 +316,8 @@ once per proposal. The scheduler never offers a proposal while the previous
 go is still being executed. With ``CTRL.run`` set and a root enabled, the next
 proposal is offered exactly 10 cycles after the cycle in which the go is
 taken. After a close, ``esync_in_ready`` rises no earlier than 5 cycles after
-the close.
+the close. After a write sets ``CTRL.run`` with a root enabled, the first
+proposal is offered within 10 cycles of the write's response.
 
 AHB-Lite port
 -------------
@@ -323,7 +328,8 @@ SEQ start a transfer; IDLE and BUSY are answered with OKAY in zero wait states.
 ``hburst`` and ``hprot`` are ignored, and bursts are taken as single transfers.
 
 Each transfer is held with ``hreadyout`` low while it crosses to the core
-domain and back. It ends with OKAY, or with a two-cycle ERROR response (first
+domain and back, for at most 16 wait cycles, and up to 40 more while the
+crossing arms after a reset. It ends with OKAY, or with a two-cycle ERROR response (first
 cycle ``hreadyout`` low and ``hresp`` high, second both high), for:
 
 * a size other than word, or an address that is not word-aligned;
@@ -333,7 +339,9 @@ cycle ``hreadyout`` low and ``hresp`` high, second both high), for:
   crossing a core reset cut off (see *Resets*).
 
 A write that ends with ERROR changes nothing. A read that ends with ERROR
-returns zero on ``hrdata``. The ERROR response follows one wait cycle. A write
+returns zero on ``hrdata``. The ERROR response follows one wait cycle for a size or
+alignment error and for a transfer while the core domain is in reset, and the
+crossing's wait cycles otherwise. A write
 to a read-only register ends with OKAY and changes nothing.
 
 Register map
@@ -445,8 +453,10 @@ nothing. Within a slice's window ``s`` runs from 0 to 3, ``g`` from 0 to 127,
 to 31 and ``e`` from 0 to 255. The gaps between these ranges map to nothing.
 
 ``STATUS.active`` is 1 while ``CTRL.run`` is 1, while a proposal is on the port
-or its go is awaited or being executed, while an edge is open, and while any slice shows
-``draining`` (a closed list whose map reads are not finished). So a table
+or its go is awaited or being executed, while an edge is open, in the cycle of
+each close and the 3 cycles after it, and while any slice shows ``draining`` (a
+closed list whose map reads are not finished), which a slice shows from the
+3rd cycle after the close. So a table
 access gets ERROR until the last list has been read from the map, even with
 ``issue_ready`` held low; the descriptors already in the queue are unaffected
 by later map writes.
@@ -484,7 +494,8 @@ One 64-bit record is written at each close.
      - cycles from start to close, saturating at 255
 
 The cycle count is the number of cycles from the start to the close. An edge
-in which no group is picked counts 7. With nothing else pending, each further
+in which no group is picked counts 7, and one with a single pick counts 10.
+With nothing else pending, each further
 link of a chain of children adds exactly 3 cycles when the child is in its
 parent's slice and exactly 6 when it is in another slice, and each further
 group picked in an unbroken run of one slice adds exactly 1.
@@ -509,7 +520,8 @@ its minimum length with its clock running:
        configuration), and the bridge's core side
    * - ``hresetn``
      - 32 ``hclk`` cycles
-     - the bridge's ``hclk`` side only; the scheduler keeps running
+     - the bridge's ``hclk`` side only; the TIME_HI and trace captures are kept
+       and the scheduler keeps running
 
 A reset pulse shorter than its minimum length is not supported, and its
 outcome is not specified. The lengths cover the two-flop reset synchronizers, the reset pipeline to the
@@ -532,9 +544,12 @@ AHB in each reset
 ~~~~~~~~~~~~~~~~~
 
 The request and acknowledge toggles of the crossing follow one rule: only the
-request side (``hclk``) ever copies the other side's toggle, and the core side
-refuses requests until it sees the two toggles equal, after which it tells the
-``hclk`` side that it is armed. The ``hclk`` side sends no request before that.
+request side (``hclk``) ever copies the other side's toggle, and only while the
+core side is not armed. The core side refuses requests until it sees the two
+toggles equal, after which it tells the ``hclk`` side that it is armed. The
+``hclk`` side sends no request before that. An ``hclk`` reset leaves the request
+toggle as it is while the core side is armed, and the core side starts no
+request once it sees the ``hclk`` reset.
 
 * **Core reset alone.** From the moment the bridge sees the core domain in
   reset, every new transfer ends with ERROR, and a transfer waiting for the
@@ -546,9 +561,9 @@ refuses requests until it sees the two toggles equal, after which it tells the
   40 ``hclk`` cycles) and is then performed normally.
 * **``hclk`` reset alone.** From the first ``hclk`` edge after ``hresetn``
   falls until the reset ends, ``hreadyout`` is high, ``hresp`` OKAY and no
-  transfer is taken. The reset ends inside the bridge at the 2nd ``hclk`` edge
+  transfer is taken. The reset ends inside the bridge at the 3rd ``hclk`` edge
   after ``hresetn`` rises, so the first transfer taken is one whose address
-  phase is sampled at the 3rd edge. One sampled at the 1st or 2nd edge gets
+  phase is sampled at the 4th edge. One sampled at the 1st to 3rd edge gets
   OKAY and has no effect. A transfer cut off by the reset
   is either performed whole, with its true address and data, or not at all;
   none is made up afterwards. The address, data and control of the crossing
@@ -558,7 +573,7 @@ refuses requests until it sees the two toggles equal, after which it tells the
 * **Both together.** As for each alone; nothing is replayed or made up.
 
 A transfer in the first cycle after either reset ends (for ``hresetn``, the
-3rd ``hclk`` edge after it rises) is performed once and answered, though it
+4th ``hclk`` edge after it rises) is performed once and answered, though it
 may wait until the crossing is armed. After a core reset, the bridge sees
 the core domain in reset for up to two ``core_clk`` cycles plus three ``hclk``
 cycles after ``core_rst_n`` rises, through the reset synchronizer and a

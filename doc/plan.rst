@@ -43,7 +43,9 @@ of each level, and *Cell counts* breaks them down by unit.
 The sizing parameter ``CONE_BLOCKS`` is 256. It was to be set between 192 and
 256 after the first synthesis, to come nearest 24,000 cells per slice. Every
 value in that range synthesized below 24,000, so it stays at 256 (run record
-*Slice synthesis and the cone-block count*).
+*Slice synthesis and the cone-block count*). Below 256, the slice never lists
+blocks ``CONE_BLOCKS`` to 255, and their MASK bits and MAP words are stored and
+unused.
 
 Units
 -----
@@ -318,7 +320,7 @@ slice's ``act_in`` register input (see the pipeline).
      - out
      - 1
      - a vector is held, no edge is open in the slice and the spare list buffer
-       is free
+       is free; rises in the 3rd cycle after a close pulse at the earliest
    * - ``busy``
      - out
      - 1
@@ -326,7 +328,12 @@ slice's ``act_in`` register input (see the pipeline).
    * - ``draining``
      - out
      - 1
-     - a closed list has map reads still to do
+     - a closed list has map reads still to do; high from the 3rd cycle after
+       the close pulse until they are done. The top sends ``cfg_valid`` in a
+       cycle only if no close pulse came in the 4 cycles before it and
+       ``draining`` was low in the cycle before it, so a table request never
+       meets the compactor's map reads, which share the slice's memory write
+       enable
    * - ``pick``
      - out
      - 1
@@ -446,7 +453,12 @@ The reset pins are asynchronous. Each goes through its own reset synchronizer
 The core reset then runs through a pipeline of plain flip-flops:
 ``rst_tree1``, ``rst_tree2`` (the slices' ``rst_n``) and ``rst_tree3`` (the
 top's own registers). Each slice registers ``rst_n`` once more, so every core
-register sees the reset at the same depth. Every register outside the reset
+register sees the reset at the same depth. The ``hclk`` reset runs through one
+flip-flop, ``hclk_rst_tree``, which resets the bridge's ``hclk`` side and feeds
+the core side's synchronizer of the ``hclk`` reset state. So the asynchronous
+fall at a reset pin reaches only its synchronizer and the first register
+after it, and every other register sees the reset at one clock edge, through a
+path timed to its own clock. Every register outside the reset
 synchronizers is reset synchronously, because the ASAP7 scan flip-flops have
 no asynchronous reset, and reset forces every clock gate open.
 
