@@ -22,6 +22,7 @@ include scripts/scan.mk
 include scripts/targets.mk
 include scripts/ir_map.mk
 include scripts/view_check.mk
+include scripts/reset_paths.mk
 include flow/eco800.mk
 
 .PHONY: all ci ci-function ci-flow bench signoff own-checks own-checks-800
@@ -43,6 +44,7 @@ ci-function:
 ci-flow: slice-place top-synth
 	$(SIGNOFF) run signoff/sched_slice.toml --early $(sched_slice_DIR)/3_place.odb --out $(CI_OUT)/sched_slice.early
 	$(SIGNOFF) run signoff/sched_top.toml --early $(sched_top_DIR)/1_synth.v --out $(CI_OUT)/sched_top.early
+	$(MAKE) reset-paths-synth reset-paths-selftest
 	$(MAKE) check-floorplan check-floorplan-selftest
 
 bench:
@@ -117,7 +119,8 @@ own-checks:
 	@status=0; \
 	for target in scan-shift-final scan-shift-selftest four-state-final four-state-selftest \
 	        flat-timing flat-timing-selftest check-targets check-targets-selftest \
-	        check-floorplan check-floorplan-selftest gds-selftest view-check view-check-top view-check-selftest; do \
+	        check-floorplan check-floorplan-selftest gds-selftest view-check view-check-top view-check-selftest \
+	        reset-paths reset-paths-selftest; do \
 	    $(MAKE) $$target || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
