@@ -2,16 +2,18 @@ namespace eval resets {
     variable failures 0
 
     # Pin, the registers of its synchronizer, and the registers allowed to take the synchronizer's
-    # output: the reset tree's first register and the first stage of the synchronizer into the
-    # other clock domain. A name that matches no register fails.
+    # output: the reset tree's first register, which must take it, and the first stage of the
+    # synchronizer into the other clock domain, which may. A name that matches no register fails.
     variable domains {
         core_rst_n {
             synchronizer {u_core_rst_sync[./]*}
-            first {rst_tree1$* u_ahb_bridge/u_core_reset_sync.stage1$*}
+            tree {rst_tree1$*}
+            crossing {u_ahb_bridge/u_core_reset_sync.stage1$*}
         }
         hresetn {
             synchronizer {u_hclk_rst_sync[./]*}
-            first {hclk_rst_tree$* u_ahb_bridge/u_hclk_reset_sync.stage1$*}
+            tree {hclk_rst_tree$*}
+            crossing {u_ahb_bridge/u_hclk_reset_sync.stage1$*}
         }
     }
     variable black_boxes {sched_slice}
@@ -177,9 +179,10 @@ proc resets::find {patterns exactly_one} {
 
 # A first register that is missing fails here, and the walk goes on without it.
 dict for {port domain} $resets::domains {
-    set synchronizer [resets::find [dict get $domain synchronizer] 0]
-    dict set resets::domains $port synchronizer_registers $synchronizer
-    dict set resets::domains $port first_registers [resets::find [dict get $domain first] 1]
+    foreach {role exactly_one} {synchronizer 0 tree 1 crossing 1} {
+        set found [resets::find [dict get $domain $role] $exactly_one]
+        dict set resets::domains $port ${role}_registers $found
+    }
 }
 
 # WALK
@@ -312,7 +315,8 @@ proc resets::check {port} {
     variable domains
     variable registers
     set synchronizer [dict get $domains $port synchronizer_registers]
-    set first [dict get $domains $port first_registers]
+    set tree [dict get $domains $port tree_registers]
+    set crossing [dict get $domains $port crossing_registers]
 
     # The pin must reach the synchronizer's clear or preset pins in functional mode.
     set port_vertex [vertex [sta::get_port_pin [get_ports $port]]]
@@ -331,15 +335,18 @@ proc resets::check {port} {
         return
     }
 
-    # Every pin that the synchronizer's output reaches before a register must be a first register.
-    set allowed [concat $synchronizer $first]
+    # Every pin that the synchronizer's output reaches before a register must be a first register,
+    # and the reset tree's register must be one of them.
+    set allowed [concat $synchronizer $tree $crossing]
     set good {}
     set bad {}
+    set taken {}
     dict for {pin stop} [walk $starts 1] {
         lassign $stop kind origin
         set inst_name [expr {[$pin is_top_level_port] ? "" : [name [$pin instance]]}]
         if {$kind eq "data pin" && $inst_name in $allowed} {
             lappend good [name $pin]
+            lappend taken $inst_name
         } else {
             lappend bad [list [name $pin] $kind [name [$origin pin]]]
         }
@@ -348,15 +355,20 @@ proc resets::check {port} {
         lassign $endpoint pin kind origin
         report 0 $port "$pin ($kind) through $origin"
     }
-    if {![llength $good] && ![llength $bad]} {
-        report 0 $port "no endpoint found beyond [join $synchronizer {, }]"
-    } elseif {![llength $bad]} {
-        report 1 $port "[llength $good] endpoints, each a first register or the synchronizer's own\
-            ([join [lsort -dictionary $good] {, }])"
-    } else {
-        puts "INFO reset paths $port: [llength $bad] endpoints beyond the first registers,\
-            [llength $good] allowed ([join [lsort -dictionary $good] {, }])"
+    set untaken {}
+    foreach register $tree {
+        if {$register ni $taken} {
+            lappend untaken $register
+        }
     }
+    set figure "[llength $good] of [expr {[llength $good] + [llength $bad]}] endpoints at a first\
+        register or the synchronizer's own ([join [lsort -dictionary $good] {, }])"
+    if {![llength $good] && ![llength $bad]} {
+        set figure "no endpoint found beyond [join $synchronizer {, }]"
+    } elseif {[llength $untaken]} {
+        append figure ", and the output does not reach [join $untaken {, }]"
+    }
+    report [expr {[llength $good] && ![llength $bad] && ![llength $untaken]}] $port $figure
 }
 
 dict for {port domain} $resets::domains {
