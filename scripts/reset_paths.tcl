@@ -177,7 +177,7 @@ proc resets::find {patterns exactly_one} {
     return $found
 }
 
-# A first register that is missing fails here, and the walk goes on without it.
+# A name that matches no register fails here, and the walk goes on without it.
 dict for {port domain} $resets::domains {
     foreach {role exactly_one} {synchronizer 0 tree 1 crossing 1} {
         set found [resets::find [dict get $domain $role] $exactly_one]
