@@ -141,7 +141,7 @@ OWN_CHECKS_800_VARS = CHECK_SLICE_DIR=$(sched_slice_800_DIR) CHECK_TOP_DIR=$(sch
 own-checks-800:
 	@status=0; \
 	for target in scan-shift-final-slice scan-shift-final-top four-state-final flat-timing check-targets \
-	        view-check view-check-top; do \
+	        view-check view-check-top reset-paths; do \
 	    $(MAKE) $$target $(OWN_CHECKS_800_VARS) || { echo "own-checks-800: $$target failed"; status=1; }; \
 	done; \
 	for target in eco800-count eco800-count-selftest; do \
