@@ -47,7 +47,7 @@ module sched_tb;
   typedef struct {
     bit        cut;
     bit        error;
-    bit        ignored;                         // taken at the 1st or 2nd hclk edge after hresetn rose
+    bit        ignored;                         // taken at the 1st to 3rd hclk edge after hresetn rose
     bit        core_window;                     // started while the bridge may see the core in reset
     realtime   start;
     bit [31:0] data;
@@ -626,7 +626,7 @@ module sched_tb;
   // HCLK PROCESS
   // The outputs sampled at an edge are those after the previous edge, so the
   // quiet span is checked one edge late: from the 2nd edge after hresetn falls
-  // to the 3rd after it rises.
+  // to the 4th after it rises.
   always @(posedge hclk) begin
     hclk_cycle++;
     if (hclk_checks && quiet_expected && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
@@ -640,7 +640,7 @@ module sched_tb;
       hready_low = 0;
     end else begin
       edges_since_release++;
-      quiet_expected = edges_since_release <= 2;
+      quiet_expected = edges_since_release <= 3;
       if (hclk_checks) begin
         if (last_error_first && !(hreadyout && hresp)) fail("ERROR response did not end in its second cycle");
         if (!last_error_first && hreadyout && hresp) fail("ERROR response without its first cycle");
@@ -687,7 +687,7 @@ module sched_tb;
       return when <= core_release_time + 2 * core_period_ns + 3 * hclk_period_ns;
     endfunction
 
-    // The bridge leaves its reset at the 2nd hclk edge after hresetn rises.
+    // The bridge leaves its reset at the 3rd hclk edge after hresetn rises.
     // hresetn rises at a falling edge of hclk, so rising edge n after it
     // comes n - 1/2 periods later.
     function automatic int hclk_edges_since_release(realtime when);
@@ -695,7 +695,7 @@ module sched_tb;
     endfunction
 
     function automatic bit before_hclk_release(realtime when);
-      return hclk_release_time > 0 && when > hclk_release_time && hclk_edges_since_release(when) <= 2;
+      return hclk_release_time > 0 && when > hclk_release_time && hclk_edges_since_release(when) <= 3;
     endfunction
 
     task automatic ahb_transfer(input bit [31:0] address, input bit write, input bit [2:0] size,
@@ -2125,18 +2125,21 @@ module sched_tb;
       check_counters();
     endtask
 
-    // Writes at the 1st and 2nd hclk edges after hresetn rises, which must
-    // have no effect: CTRL.run at the 1st, a new canary word at the 2nd.
-    task automatic ignored_transfers(bit [1:0] which, bit [31:0] canary);
-      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+    // Writes at the 1st to 3rd hclk edges after hresetn rises, which must
+    // have no effect: CTRL.run at the 1st, a new canary word at the 2nd and
+    // another current time at the 3rd.
+    task automatic ignored_transfers(bit [2:0] which, bit [31:0] canary);
+      bit [31:0] targets [3] = '{32'h0, canary, 32'h10};
+      bit [31:0] values [3] = '{32'h1, 32'h0ACE_0000 ^ $urandom, ~model.current_time[31:0]};
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
         bus.select = which[edge_number - 1];
         bus.trans = which[edge_number - 1] ? HTRANS_NONSEQ : HTRANS_IDLE;
-        bus.address = edge_number == 1 ? 32'h0 : canary;
+        bus.address = targets[edge_number - 1];
         bus.write = 1;
         bus.size = 3'd2;
         bus.burst = 3'd0;
         @(posedge hclk);
-        bus.data = edge_number == 1 ? 32'h1 : 32'h0ACE_0000 ^ $urandom;
+        bus.data = values[edge_number - 1];
       end
     endtask
 
@@ -2208,7 +2211,7 @@ module sched_tb;
       // the first cycle after the reset
       if (kind == RESET_CORE && !core_rst_n) start = START_AT_RELEASE;
       else if (kind == RESET_CORE) late_releases++;
-      else ignored_transfers(2'(offset + 2 * odd), canary);
+      else ignored_transfers(3'(offset + 4 * odd), canary);
       if (first_write) begin
         access(target, 1, 3'd2, replaced, RESPONSE_OKAY, first, start);
         if (!first.error) unsettled = 0;
@@ -2219,7 +2222,7 @@ module sched_tb;
       if (kind == RESET_CORE && start == START_AT_RELEASE && first.start - core_release_time > hclk_period_ns) begin
         fail("first transfer after the core reset not placed at the first hclk edge");
       end
-      if (kind != RESET_CORE && hclk_edges_since_release(first.start) != 3) begin
+      if (kind != RESET_CORE && hclk_edges_since_release(first.start) != 4) begin
         fail($sformatf("first transfer after the hclk reset placed at edge %0d", hclk_edges_since_release(first.start)));
       end
       if (first.core_window && first.error) window_errors++;
