@@ -479,4 +479,28 @@ module sched_top (
         .resp_rdata      (resp_rdata)
     );
 
+    // CHECKS
+    // Every register request of the bridge must follow an AHB transfer of its own, taken at the port
+    // since the previous request. Only the top's ports and req_valid are read, and the check starts
+    // once the core reset has been seen. The counters serve the assertion alone, so synthesis, which
+    // ignores assertions, removes them.
+    logic [31:0] transfers_taken = 32'd0;
+    logic [31:0] transfers_requested = 32'd0;
+    logic        request_reset_seen = 1'b0;
+
+    always_ff @(posedge hclk) begin
+        if (hresetn && hsel && hready && htrans[1]) begin
+            transfers_taken <= transfers_taken + 32'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            request_reset_seen <= 1'b1;
+        end else if (request_reset_seen && req_valid) begin
+            request_after_transfer: assert (transfers_taken != transfers_requested);
+            transfers_requested <= transfers_taken;
+        end
+    end
+
 endmodule

@@ -131,6 +131,8 @@ module sched_tb;
   realtime    core_fall_time = 0;
   realtime    core_release_time = 0;
   realtime    hclk_release_time = 0;
+  realtime    hclk_reset_due = -1;
+  realtime    hclk_reset_delay = 0;
 
   task automatic drive_bus();
     hsel <= bus.select;
@@ -145,11 +147,21 @@ module sched_tb;
   // A transfer placed while core_rst_n is low goes onto the pins as it rises,
   // so that its address phase is sampled at the first hclk edge after. One
   // process drives the pins for both events, to keep a single driver.
+  // An hresetn fall due before the next falling edge of hclk is scheduled
+  // from this one. The delay is copied first, because Verilator evaluated
+  // an intra-assignment delay after the statements that followed it.
   always @(negedge hclk or posedge core_rst_n) begin
     if ($realtime == hclk_fall_time) begin
       if (!hold_for_release) drive_bus();
       if (!hclk_reset_request && !hresetn) hclk_release_time = $realtime;
-      hresetn <= !hclk_reset_request;
+      if (hclk_reset_due >= $realtime && hclk_reset_due < $realtime + hclk_period_ns) begin
+        hclk_reset_delay = hclk_reset_due - $realtime;
+        hclk_reset_due = -1;
+        hclk_reset_request = 1;
+        hresetn <= #(hclk_reset_delay) 1'b0;
+      end else begin
+        hresetn <= !hclk_reset_request;
+      end
     end else if (hold_for_release) begin
       drive_bus();
       hold_for_release = 0;
@@ -1020,6 +1032,13 @@ module sched_tb;
 
     task automatic hclk_reset_pulse();
       hclk_reset_request = 1;
+      @(negedge hresetn);
+      repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+      hclk_reset_request = 0;
+    endtask
+
+    task automatic timed_hclk_reset(realtime when);
+      hclk_reset_due = when;
       @(negedge hresetn);
       repeat (HCLK_RESET_CYCLES) @(posedge hclk);
       hclk_reset_request = 0;
@@ -2306,6 +2325,43 @@ module sched_tb;
       check_register(target);
     endtask
 
+    // hresetn falls at 50 ps steps from 2.0 to 16.0 ns after the address
+    // phase of a TIME_LO write, which spans its crossing to the core and the
+    // acknowledge's return. The write must be performed whole or not at all.
+    // A write performed twice shows only inside, to the request check in
+    // sched_top, which the gate netlists do not have.
+    task automatic crossing_reset_sweep();
+      ahb_result_t result;
+      bit [31:0] known;
+      int performed = 0;
+      int steps = 281;
+      for (int step = 0; step < steps; step++) begin
+        realtime after = 2.0 + 0.05 * step;
+        bit [31:0] previous = model.current_time[31:0];
+        bit [31:0] written = {4'hC, 12'(step), 16'($urandom)};
+        to_posedge();
+        fork
+          ahb_transfer(32'h10, 1, 3'd2, written, result);
+          timed_hclk_reset($realtime + hclk_period_ns + after);
+        join
+        if (!result.cut) begin
+          transfers_done++;
+          if (result.error) fail("TIME_LO write before an hclk reset ended with ERROR");
+        end
+        wait_hclk(3);
+        access(32'h10, 0, 3'd2, 0, RESPONSE_OKAY, result);
+        if (result.data != previous && result.data != written) begin
+          fail($sformatf("TIME_LO read %s after an hclk reset %0.2f ns into the write of %s over %s",
+                         hex(result.data), after, hex(written), hex(previous)));
+        end
+        if (result.data == written) performed++;
+        model.write(32'h10, result.data);
+        void'(model.read(32'h10, known));
+      end
+      $display("NOTE hclk reset at %0d instants across a write's crossing: %0d performed, %0d not",
+               steps, performed, steps - performed);
+    endtask
+
     task automatic test_resets(int kind);
       int length;
       int steps = 0;
@@ -2326,6 +2382,7 @@ module sched_tb;
       end
       if (kind != RESET_HCLK) transfer_during_core_reset();
       if (kind != RESET_CORE) transfer_during_hclk_reset();
+      if (kind == RESET_HCLK) crossing_reset_sweep();
       $display("NOTE %0d reset steps across a transfer, %0d writes cut, %0d read back, %0d with neither old nor new value",
                steps, cut_writes, cut_writes_read, cut_writes_other);
       if (kind == RESET_CORE) begin
