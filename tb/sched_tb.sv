@@ -2056,6 +2056,102 @@ module sched_tb;
       stop_scheduler("slice 3 holding a list's last beats");
       check_recent_trace(8);
       check_counters();
+
+      test_close_window();
+    endtask
+
+    // TEST: TABLE ACCESS AT THE CLOSE
+    // Group 3 of every slice lists its blocks on the rising edges of root 0.
+    // Lane 0 gets more blocks than its queue holds, so that held issue ports
+    // keep every closed list from finishing its map reads.
+    int close_blocks [SLICES][$];
+
+    task automatic configure_close_edges();
+      bit [15:0] children [4] = '{default: 16'h0};
+      for (int r = 0; r < ROOTS; r++) enable_root(r, 0);
+      configure_root(0, 1, 0, model.current_time + 10, 30, 30);
+      for (int s = 0; s < SLICES; s++) begin
+        bit [BLOCKS-1:0] mask = 0;
+        int lane_zero = $urandom_range(12, 10);
+        int count = $urandom_range(40, 20);
+        while (lane_zero > 0) begin
+          int b = 4 * $urandom_range(BLOCKS / 4 - 1);
+          if (!mask[b]) lane_zero--;
+          mask[b] = 1;
+        end
+        while ($countones(mask) < count) mask[$urandom_range(BLOCKS - 1)] = 1;
+        close_blocks[s].delete();
+        for (int b = 0; b < BLOCKS; b++) begin
+          if (mask[b]) begin
+            close_blocks[s].push_back(b);
+            write_table(map_address(s, b), {4'd0, descriptor_for(s, b)});
+          end
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+          if (g != 3) write_table(group_address(s, g), 0);
+        end
+        configure_group(s, 3, 0, 1, 0, children, mask);
+      end
+    endtask
+
+    // One stop with the proposal held on the port. Its edge then runs alone
+    // and closes while the master retries table writes to groups that no
+    // edge uses, or reads STATUS with the issue ports held.
+    task automatic stop_at_close(bit hold_issue, inout int refused);
+      ahb_result_t result;
+      bit [31:0] data;
+      int gos = gos_taken;
+      int waited = 0;
+
+      write_table(root_address(0), 32'h1);
+      link_budget = 0;
+      start_scheduler();
+      while (!esync_out_valid) begin
+        @(posedge core_clk);
+        if (++waited > 200) fail("no proposal after CTRL.run was set");
+      end
+      if (hold_issue) begin
+        for (int k = 0; k < SLICES; k++) ready_mode[k] = READY_LOW;
+      end
+      write_expect(32'h0, 32'h0, RESPONSE_OKAY);
+      link_go_delay_min = $urandom_range(19);
+      link_go_delay_max = link_go_delay_min;
+      link_budget = 1;
+
+      if (hold_issue) begin
+        do begin
+          read_expect(32'h4, RESPONSE_OKAY, data);
+          if (!data[0]) fail($sformatf("STATUS read %s while the edge of a held proposal ran and closed", hex(data)));
+        end while (gos_taken == gos || core_cycle < go_taken_cycle + 40);
+        if (data[7:4] != 4'hF) fail($sformatf("STATUS read %s with every slice's list held", hex(data)));
+        for (int k = 0; k < SLICES; k++) ready_mode[k] = READY_HIGH;
+      end else begin
+        int slice = $urandom_range(SLICES - 1);
+        int group = $urandom_range(119, 100);
+        bit [31:0] address = $urandom_range(1) ? mask_address(slice, group, $urandom_range(MASK_WORDS - 1))
+                                               : child_address(slice, group, $urandom_range(1));
+        bit [31:0] value = $urandom;
+        do begin
+          access(address, 1, 3'd2, value, RESPONSE_EITHER, result);
+          if (result.error) refused++;
+        end while (result.error);
+        if (gos_taken == gos) fail("table write taken while the go of a held proposal was awaited");
+      end
+      wait_idle("a stop with a held proposal");
+    endtask
+
+    task automatic test_close_window();
+      int refused = 0;
+      int stops = 48;
+      quiet_traffic_settings();
+      configure_close_edges();
+      for (int stop = 0; stop < stops; stop++) stop_at_close(stop % 3 == 2, refused);
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (close_blocks[s][i]) check_register(map_address(s, close_blocks[s][i]));
+      end
+      link_go_delay_min = 0;
+      link_go_delay_max = 0;
+      $display("NOTE %0d stops at a held proposal, %0d table writes refused around the close", stops, refused);
     endtask
 
     // TEST: RESETS
