@@ -47,7 +47,7 @@ module sched_tb;
   typedef struct {
     bit        cut;
     bit        error;
-    bit        ignored;                         // taken at the 1st or 2nd hclk edge after hresetn rose
+    bit        ignored;                         // taken at the 1st to 3rd hclk edge after hresetn rose
     bit        core_window;                     // started while the bridge may see the core in reset
     realtime   start;
     bit [31:0] data;
@@ -131,6 +131,8 @@ module sched_tb;
   realtime    core_fall_time = 0;
   realtime    core_release_time = 0;
   realtime    hclk_release_time = 0;
+  realtime    hclk_reset_due = -1;
+  realtime    hclk_reset_delay = 0;
 
   task automatic drive_bus();
     hsel <= bus.select;
@@ -145,11 +147,21 @@ module sched_tb;
   // A transfer placed while core_rst_n is low goes onto the pins as it rises,
   // so that its address phase is sampled at the first hclk edge after. One
   // process drives the pins for both events, to keep a single driver.
+  // An hresetn fall due before the next falling edge of hclk is scheduled
+  // from this one. The delay is copied first, because Verilator evaluated
+  // an intra-assignment delay after the statements that followed it.
   always @(negedge hclk or posedge core_rst_n) begin
     if ($realtime == hclk_fall_time) begin
       if (!hold_for_release) drive_bus();
       if (!hclk_reset_request && !hresetn) hclk_release_time = $realtime;
-      hresetn <= !hclk_reset_request;
+      if (hclk_reset_due >= $realtime && hclk_reset_due < $realtime + hclk_period_ns) begin
+        hclk_reset_delay = hclk_reset_due - $realtime;
+        hclk_reset_due = -1;
+        hclk_reset_request = 1;
+        hresetn <= #(hclk_reset_delay) 1'b0;
+      end else begin
+        hresetn <= !hclk_reset_request;
+      end
     end else if (hold_for_release) begin
       drive_bus();
       hold_for_release = 0;
@@ -626,7 +638,7 @@ module sched_tb;
   // HCLK PROCESS
   // The outputs sampled at an edge are those after the previous edge, so the
   // quiet span is checked one edge late: from the 2nd edge after hresetn falls
-  // to the 3rd after it rises.
+  // to the 4th after it rises.
   always @(posedge hclk) begin
     hclk_cycle++;
     if (hclk_checks && quiet_expected && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
@@ -640,7 +652,7 @@ module sched_tb;
       hready_low = 0;
     end else begin
       edges_since_release++;
-      quiet_expected = edges_since_release <= 2;
+      quiet_expected = edges_since_release <= 3;
       if (hclk_checks) begin
         if (last_error_first && !(hreadyout && hresp)) fail("ERROR response did not end in its second cycle");
         if (!last_error_first && hreadyout && hresp) fail("ERROR response without its first cycle");
@@ -687,7 +699,7 @@ module sched_tb;
       return when <= core_release_time + 2 * core_period_ns + 3 * hclk_period_ns;
     endfunction
 
-    // The bridge leaves its reset at the 2nd hclk edge after hresetn rises.
+    // The bridge leaves its reset at the 3rd hclk edge after hresetn rises.
     // hresetn rises at a falling edge of hclk, so rising edge n after it
     // comes n - 1/2 periods later.
     function automatic int hclk_edges_since_release(realtime when);
@@ -695,7 +707,7 @@ module sched_tb;
     endfunction
 
     function automatic bit before_hclk_release(realtime when);
-      return hclk_release_time > 0 && when > hclk_release_time && hclk_edges_since_release(when) <= 2;
+      return hclk_release_time > 0 && when > hclk_release_time && hclk_edges_since_release(when) <= 3;
     endfunction
 
     task automatic ahb_transfer(input bit [31:0] address, input bit write, input bit [2:0] size,
@@ -1020,6 +1032,13 @@ module sched_tb;
 
     task automatic hclk_reset_pulse();
       hclk_reset_request = 1;
+      @(negedge hresetn);
+      repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+      hclk_reset_request = 0;
+    endtask
+
+    task automatic timed_hclk_reset(realtime when);
+      hclk_reset_due = when;
       @(negedge hresetn);
       repeat (HCLK_RESET_CYCLES) @(posedge hclk);
       hclk_reset_request = 0;
@@ -2037,6 +2056,102 @@ module sched_tb;
       stop_scheduler("slice 3 holding a list's last beats");
       check_recent_trace(8);
       check_counters();
+
+      test_close_window();
+    endtask
+
+    // TEST: TABLE ACCESS AT THE CLOSE
+    // Group 3 of every slice lists its blocks on the rising edges of root 0.
+    // Lane 0 gets more blocks than its queue holds, so that held issue ports
+    // keep every closed list from finishing its map reads.
+    int close_blocks [SLICES][$];
+
+    task automatic configure_close_edges();
+      bit [15:0] children [4] = '{default: 16'h0};
+      for (int r = 0; r < ROOTS; r++) enable_root(r, 0);
+      configure_root(0, 1, 0, model.current_time + 10, 30, 30);
+      for (int s = 0; s < SLICES; s++) begin
+        bit [BLOCKS-1:0] mask = 0;
+        int lane_zero = $urandom_range(12, 10);
+        int count = $urandom_range(40, 20);
+        while (lane_zero > 0) begin
+          int b = 4 * $urandom_range(BLOCKS / 4 - 1);
+          if (!mask[b]) lane_zero--;
+          mask[b] = 1;
+        end
+        while ($countones(mask) < count) mask[$urandom_range(BLOCKS - 1)] = 1;
+        close_blocks[s].delete();
+        for (int b = 0; b < BLOCKS; b++) begin
+          if (mask[b]) begin
+            close_blocks[s].push_back(b);
+            write_table(map_address(s, b), {4'd0, descriptor_for(s, b)});
+          end
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+          if (g != 3) write_table(group_address(s, g), 0);
+        end
+        configure_group(s, 3, 0, 1, 0, children, mask);
+      end
+    endtask
+
+    // One stop with the proposal held on the port. Its edge then runs alone
+    // and closes while the master retries table writes to groups that no
+    // edge uses, or reads STATUS with the issue ports held.
+    task automatic stop_at_close(bit hold_issue, inout int refused);
+      ahb_result_t result;
+      bit [31:0] data;
+      int gos = gos_taken;
+      int waited = 0;
+
+      write_table(root_address(0), 32'h1);
+      link_budget = 0;
+      start_scheduler();
+      while (!esync_out_valid) begin
+        @(posedge core_clk);
+        if (++waited > 200) fail("no proposal after CTRL.run was set");
+      end
+      if (hold_issue) begin
+        for (int k = 0; k < SLICES; k++) ready_mode[k] = READY_LOW;
+      end
+      write_expect(32'h0, 32'h0, RESPONSE_OKAY);
+      link_go_delay_min = $urandom_range(19);
+      link_go_delay_max = link_go_delay_min;
+      link_budget = 1;
+
+      if (hold_issue) begin
+        do begin
+          read_expect(32'h4, RESPONSE_OKAY, data);
+          if (!data[0]) fail($sformatf("STATUS read %s while the edge of a held proposal ran and closed", hex(data)));
+        end while (gos_taken == gos || core_cycle < go_taken_cycle + 40);
+        if (data[7:4] != 4'hF) fail($sformatf("STATUS read %s with every slice's list held", hex(data)));
+        for (int k = 0; k < SLICES; k++) ready_mode[k] = READY_HIGH;
+      end else begin
+        int slice = $urandom_range(SLICES - 1);
+        int group = $urandom_range(119, 100);
+        bit [31:0] address = $urandom_range(1) ? mask_address(slice, group, $urandom_range(MASK_WORDS - 1))
+                                               : child_address(slice, group, $urandom_range(1));
+        bit [31:0] value = $urandom;
+        do begin
+          access(address, 1, 3'd2, value, RESPONSE_EITHER, result);
+          if (result.error) refused++;
+        end while (result.error);
+        if (gos_taken == gos) fail("table write taken while the go of a held proposal was awaited");
+      end
+      wait_idle("a stop with a held proposal");
+    endtask
+
+    task automatic test_close_window();
+      int refused = 0;
+      int stops = 48;
+      quiet_traffic_settings();
+      configure_close_edges();
+      for (int stop = 0; stop < stops; stop++) stop_at_close(stop % 3 == 2, refused);
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (close_blocks[s][i]) check_register(map_address(s, close_blocks[s][i]));
+      end
+      link_go_delay_min = 0;
+      link_go_delay_max = 0;
+      $display("NOTE %0d stops at a held proposal, %0d table writes refused around the close", stops, refused);
     endtask
 
     // TEST: RESETS
@@ -2125,18 +2240,21 @@ module sched_tb;
       check_counters();
     endtask
 
-    // Writes at the 1st and 2nd hclk edges after hresetn rises, which must
-    // have no effect: CTRL.run at the 1st, a new canary word at the 2nd.
-    task automatic ignored_transfers(bit [1:0] which, bit [31:0] canary);
-      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+    // Writes at the 1st to 3rd hclk edges after hresetn rises, which must
+    // have no effect: CTRL.run at the 1st, a new canary word at the 2nd and
+    // another current time at the 3rd.
+    task automatic ignored_transfers(bit [2:0] which, bit [31:0] canary);
+      bit [31:0] targets [3] = '{32'h0, canary, 32'h10};
+      bit [31:0] values [3] = '{32'h1, 32'h0ACE_0000 ^ $urandom, ~model.current_time[31:0]};
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
         bus.select = which[edge_number - 1];
         bus.trans = which[edge_number - 1] ? HTRANS_NONSEQ : HTRANS_IDLE;
-        bus.address = edge_number == 1 ? 32'h0 : canary;
+        bus.address = targets[edge_number - 1];
         bus.write = 1;
         bus.size = 3'd2;
         bus.burst = 3'd0;
         @(posedge hclk);
-        bus.data = edge_number == 1 ? 32'h1 : 32'h0ACE_0000 ^ $urandom;
+        bus.data = values[edge_number - 1];
       end
     endtask
 
@@ -2208,7 +2326,7 @@ module sched_tb;
       // the first cycle after the reset
       if (kind == RESET_CORE && !core_rst_n) start = START_AT_RELEASE;
       else if (kind == RESET_CORE) late_releases++;
-      else ignored_transfers(2'(offset + 2 * odd), canary);
+      else ignored_transfers(3'(offset + 4 * odd), canary);
       if (first_write) begin
         access(target, 1, 3'd2, replaced, RESPONSE_OKAY, first, start);
         if (!first.error) unsettled = 0;
@@ -2219,7 +2337,7 @@ module sched_tb;
       if (kind == RESET_CORE && start == START_AT_RELEASE && first.start - core_release_time > hclk_period_ns) begin
         fail("first transfer after the core reset not placed at the first hclk edge");
       end
-      if (kind != RESET_CORE && hclk_edges_since_release(first.start) != 3) begin
+      if (kind != RESET_CORE && hclk_edges_since_release(first.start) != 4) begin
         fail($sformatf("first transfer after the hclk reset placed at edge %0d", hclk_edges_since_release(first.start)));
       end
       if (first.core_window && first.error) window_errors++;
@@ -2303,6 +2421,43 @@ module sched_tb;
       check_register(target);
     endtask
 
+    // hresetn falls at 50 ps steps from 2.0 to 16.0 ns after the address
+    // phase of a TIME_LO write, which spans its crossing to the core and the
+    // acknowledge's return. The write must be performed whole or not at all.
+    // A write performed twice shows only inside, to the request check in
+    // sched_top, which the gate netlists do not have.
+    task automatic crossing_reset_sweep();
+      ahb_result_t result;
+      bit [31:0] known;
+      int performed = 0;
+      int steps = 281;
+      for (int step = 0; step < steps; step++) begin
+        realtime after = 2.0 + 0.05 * step;
+        bit [31:0] previous = model.current_time[31:0];
+        bit [31:0] written = {4'hC, 12'(step), 16'($urandom)};
+        to_posedge();
+        fork
+          ahb_transfer(32'h10, 1, 3'd2, written, result);
+          timed_hclk_reset($realtime + hclk_period_ns + after);
+        join
+        if (!result.cut) begin
+          transfers_done++;
+          if (result.error) fail("TIME_LO write before an hclk reset ended with ERROR");
+        end
+        wait_hclk(3);
+        access(32'h10, 0, 3'd2, 0, RESPONSE_OKAY, result);
+        if (result.data != previous && result.data != written) begin
+          fail($sformatf("TIME_LO read %s after an hclk reset %0.2f ns into the write of %s over %s",
+                         hex(result.data), after, hex(written), hex(previous)));
+        end
+        if (result.data == written) performed++;
+        model.write(32'h10, result.data);
+        void'(model.read(32'h10, known));
+      end
+      $display("NOTE hclk reset at %0d instants across a write's crossing: %0d performed, %0d not",
+               steps, performed, steps - performed);
+    endtask
+
     task automatic test_resets(int kind);
       int length;
       int steps = 0;
@@ -2323,6 +2478,7 @@ module sched_tb;
       end
       if (kind != RESET_HCLK) transfer_during_core_reset();
       if (kind != RESET_CORE) transfer_during_hclk_reset();
+      if (kind == RESET_HCLK) crossing_reset_sweep();
       $display("NOTE %0d reset steps across a transfer, %0d writes cut, %0d read back, %0d with neither old nor new value",
                steps, cut_writes, cut_writes_read, cut_writes_other);
       if (kind == RESET_CORE) begin
