@@ -189,7 +189,7 @@ started by hand needs the same setting to repeat make's.
 | `make slice-eco`, `make top-eco` | the post-route ECO stage of one level, on the way to its final database |
 | `make slice-hold`, `make top-hold` | the last hold repair of one level on the ECO stage's extracted wires, routed only where a cell changed |
 | `make bench` | the testbench runs through `signoff` |
-| `make scan-shift-final`, `make four-state-final`, `make flat-timing`, `make check-targets`, `make check-floorplan` | the project's own checks: scan shift through every chain, four-state reset, flat timing and skew across the hierarchy, SLVT share, utilization and channels, floorplan and scan targets |
+| `make scan-shift-final`, `make four-state-final`, `make flat-timing`, `make check-targets`, `make check-floorplan`, `make reset-paths` | the project's own checks: scan shift through every chain, four-state reset, flat timing and skew across the hierarchy, SLVT share, utilization and channels, floorplan and scan targets, and that a reset pin's asynchronous fall reaches only the first register after its synchronizer (`make reset-paths-synth` on the synthesized top, in CI) |
 | `make *-selftest` | each own check on its bad inputs in `tests/cases/`, where it must fail |
 | `make eco800`, `make eco800-signoff` | the 800 MHz revision's timing rounds on the frozen final databases, its hand-off views in `build/handoff_800/` (`make handoff-800`), the touched-instance count and sign-off |
 | `make own-checks-800` | the own checks of the final files on the 800 MHz revision at 1.25 ns (scan shift on the frozen chain reports, four-state on the final netlists, flat timing, SLVT share, utilization and channels) and its touched-instance count, with results in `build/checks_800/` and `build/scan_800/` |
