@@ -13,6 +13,8 @@ module sched_slice_tb;
   localparam int SETTLE_CYCLES = 5;
   localparam int DRAIN_SETTLE_CYCLES = 24;
   localparam int LANE_DEPTH = 8;
+  localparam int CLOSE_GAP = 4;                 // cycles after a close pulse with no table request
+  localparam int DRAIN_RISE = 3;                // draining rises this many cycles after a close pulse
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -172,6 +174,13 @@ module sched_slice_tb;
   int            total_picks = 0;
   int            last_event = 0;
   int            last_drain_event = 0;
+  int            watched_close = -100;          // the last close pulse, forgotten at a reset
+  bit            watched_empty = 0;             // its list is empty and no other list waits
+  int            empty_drain = 0;
+  int            empty_drain_shortest = 0;
+  int            empty_drain_longest = 0;
+  int            empty_lists_alone = 0;
+  int            deep_lists = 0;                // lists with more blocks on a lane than its queue holds
 
   // activation outcomes, counted to show that a test reached them
   int           sets_taken = 0;
@@ -216,6 +225,10 @@ module sched_slice_tb;
   bit [31:0]    cfg_known = 0;
   int           cfg_completed = 0;
   int           first_cycle_accesses = 0;       // requests in the first cycle that the slice takes after a reset
+  bit           previous_draining = 0;
+  bit           request_held = 0;               // a request was ready in the previous cycle and held back
+  int           requests_after_gap = 0;         // taken in the first cycle after the close gap
+  int           requests_after_drain = 0;       // taken in the first cycle after draining fell
   int           plain_write_longest = 0;        // GROUP and MAP
   int           staged_write_shortest = 0;      // CHILD and MASK, 0 until one is seen
 
@@ -303,6 +316,8 @@ module sched_slice_tb;
     last_ready = 0;
     last_event = cycle;
     last_drain_event = cycle;
+    watched_close = -100;
+    watched_empty = 0;
   endtask
 
   // OUTPUT CHECKS
@@ -364,6 +379,27 @@ module sched_slice_tb;
     end
   endtask
 
+  task automatic check_draining_rise();
+    if (cycle > watched_close && cycle < watched_close + DRAIN_RISE && draining !== 1'b0) begin
+      fail($sformatf("draining high %0d cycles after the close", cycle - watched_close));
+    end
+    if (cycle == watched_close + DRAIN_RISE && draining !== 1'b1) begin
+      fail($sformatf("draining low %0d cycles after the close", DRAIN_RISE));
+    end
+
+    // an empty list alone keeps draining for a short while only
+    if (watched_empty && cycle >= watched_close + DRAIN_RISE) begin
+      if (draining === 1'b1) begin
+        empty_drain++;
+      end else begin
+        if (empty_lists_alone == 0 || empty_drain < empty_drain_shortest) empty_drain_shortest = empty_drain;
+        if (empty_drain > empty_drain_longest) empty_drain_longest = empty_drain;
+        empty_lists_alone++;
+        watched_empty = 0;
+      end
+    end
+  endtask
+
   task automatic check_configuration();
     if (cfg_done !== 1'b1) begin
       if (cfg_busy && cycle - cfg_issue_cycle > CFG_TIMEOUT) begin
@@ -404,6 +440,7 @@ module sched_slice_tb;
     end
     check_edge_ready();
     check_draining();
+    check_draining_rise();
     check_configuration();
     if (issue_valid === 1'b1 && lists.size() == 0) fail("issue_valid high with no list closed");
   endtask
@@ -468,8 +505,17 @@ module sched_slice_tb;
         list.lane[b % LANES].push_back(model.map[slice][b]);
       end
     end
+    for (int i = 0; i < LANES; i++) begin
+      if (list.lane[i].size() > LANE_DEPTH) begin
+        deep_lists++;
+        break;
+      end
+    end
     lists.push_back(list);
     lists_waiting++;
+    watched_close = cycle;
+    watched_empty = list.descriptors() == 0 && lists_waiting == 1;
+    empty_drain = 0;
     blocks = '0;
     edges_closed++;
   endtask
@@ -512,9 +558,21 @@ module sched_slice_tb;
 
   task automatic drive_configuration();
     cfg_valid = 0;
-    if (cfg_busy || cfg_queue.size() == 0 || !inputs_taken()) return;
-    // Tables are touched only while the slice is idle, as the top does.
-    if (edge_open || draining !== 1'b0 || cycle <= edge_close_cycle + IGNORE_CYCLES) return;
+    if (cfg_busy || cfg_queue.size() == 0 || !inputs_taken()) begin
+      request_held = 0;
+      return;
+    end
+
+    // The top's rule: no request while an edge is open, in the 4 cycles after a close pulse,
+    // or in a cycle after one with draining high. A held request goes at the first cycle allowed.
+    if (edge_open || cycle - edge_close_cycle <= CLOSE_GAP || previous_draining) begin
+      request_held = 1;
+      return;
+    end
+    if (request_held && cycle == edge_close_cycle + CLOSE_GAP + 1) requests_after_gap++;
+    else if (request_held) requests_after_drain++;
+    request_held = 0;
+
     cfg_current = cfg_queue.pop_front();
     cfg_valid = 1;
     cfg_write = cfg_current.write;
@@ -749,6 +807,7 @@ module sched_slice_tb;
     drive_edges();
     drive_issue_ready();
     if (!failed) advance();
+    previous_draining = draining !== 1'b0;
   end
 
   // SEQUENCE HELPERS
