@@ -982,6 +982,168 @@ module sched_slice_tb;
     read_groups();
     for (int g = 0; g < GROUPS; g += 5) read_word(child_address(slice, g, 1));
     wait_configuration("tables after edges");
+
+    test_close_requests(60);
+  endtask
+
+  // TEST: REQUESTS AFTER A CLOSE
+  bit [255:0] listed_blocks = '0;
+  bit [127:0] listing_groups = '0;
+  int         listing_group[8];
+
+  function automatic int unlisted_group();
+    int g;
+    do g = $urandom_range(GROUPS - 1); while (listing_groups[g]);
+    return g;
+  endfunction
+
+  function automatic int unlisted_block();
+    int b;
+    do b = $urandom_range(BLOCKS - 1); while (listed_blocks[b]);
+    return b;
+  endfunction
+
+  // 12 to 40 listed blocks, of which 9 to 16 on one lane
+  function automatic bit [255:0] deep_mask();
+    bit [255:0] mask = '0;
+    int lane = $urandom_range(LANES - 1);
+    int deep = $urandom_range(LANE_DEPTH + 1, 2 * LANE_DEPTH);
+    int total = $urandom_range(12, 40);
+    for (int count = 0; count < total; ) begin
+      int b = count < deep ? lane + LANES * $urandom_range(BLOCKS / LANES - 1) : $urandom_range(BLOCKS - 1);
+      if (listed_blocks[b] && !mask[b]) begin
+        mask[b] = 1;
+        count++;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Writes go to words that no edge reads. Reads may be of any word.
+  task automatic queue_requests(int count);
+    for (int n = 0; n < count; n++) begin
+      bit [31:0] address;
+      bit        write = 1;
+      case ($urandom_range(5))
+        0: address = mask_address(slice, unlisted_group(), $urandom_range(MASK_WORDS - 1));
+        1: address = child_address(slice, unlisted_group(), $urandom_range(1));
+        2: address = map_address(slice, unlisted_block());
+        3: begin
+          write = 0;
+          address = map_address(slice, $urandom_range(BLOCKS - 1));
+        end
+        4: begin
+          write = 0;
+          address = mask_address(slice, listing_group[$urandom_range(7)], $urandom_range(MASK_WORDS - 1));
+        end
+        default: begin
+          write = 0;
+          address = child_address(slice, listing_group[$urandom_range(7)], $urandom_range(1));
+        end
+      endcase
+      if (write) write_word(address, $urandom);
+      if (!write || $urandom_range(1)) read_word(address);
+    end
+  endtask
+
+  task automatic read_slice_tables();
+    for (int g = 0; g < GROUPS; g++) begin
+      read_word(child_address(slice, g, 0));
+      read_word(child_address(slice, g, 1));
+      for (int w = 0; w < MASK_WORDS; w++) read_word(mask_address(slice, g, w));
+    end
+    for (int b = 0; b < BLOCKS; b++) read_word(map_address(slice, b));
+  endtask
+
+  task automatic test_close_requests(int edges);
+    int started;
+    int closed;
+    int deep_before = deep_lists;
+    int gap_before = requests_after_gap;
+    int drain_before = requests_after_drain;
+    int alone_before = empty_lists_alone;
+
+    // half of each lane's blocks are listed
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int count = 0; count < BLOCKS / LANES / 2; ) begin
+        int b = lane + LANES * $urandom_range(BLOCKS / LANES - 1);
+        if (!listed_blocks[b]) begin
+          listed_blocks[b] = 1;
+          count++;
+        end
+      end
+    end
+
+    // eight groups on roots 20 to 27, none with a valid child
+    for (int i = 0; i < 8; i++) begin
+      do listing_group[i] = $urandom_range(GROUPS - 1); while (listing_groups[listing_group[i]]);
+      listing_groups[listing_group[i]] = 1;
+      set_group(listing_group[i], 20 + i, 1, 1);
+      set_children(listing_group[i], random_record(0, 0), random_record(0, 0), random_record(0, 0), random_record(0, 0));
+      set_mask(listing_group[i], deep_mask());
+    end
+    wait_configuration("groups with deep lists");
+    vector_auto = 1;
+    vector_density = 100;
+
+    for (int n = 0; n < edges; n++) begin
+      int  plan = $urandom_range(99);
+      bit  hold = plan < 45;
+      bit  keep_low = hold && $urandom_range(3) == 0;    // still low at the next start
+      int  release_delay = hold ? $urandom_range(150) : 0;
+      int  later_delay = $urandom_range(1) ? $urandom_range(120) : -1;
+
+      // the port held low, stalling at random, or taking every beat
+      if (hold) begin
+        ready_mode = READY_LOW;
+      end else if (plan < 70) begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+      end else begin
+        ready_mode = READY_HIGH;
+      end
+
+      // root 31 matches no group, so every fifth list is empty
+      started = edges_started;
+      push_edge(n % 5 == 4 ? 31 : 20 + $urandom_range(7), $urandom_range(1));
+      for (int waited = 0; edges_started == started; waited++) begin
+        @(posedge core_clk);
+        // A list that the queue cannot hold keeps the requests, and so the next start, waiting.
+        if (waited == 300) ready_mode = READY_HIGH;
+        if (waited > WAIT_LIMIT) fail("edge not started after a close with requests");
+      end
+
+      // queued while the edge is open, so the first goes at the first cycle that the rule allows
+      queue_requests($urandom_range(1, 4));
+      closed = edges_closed;
+      for (int waited = 0; edges_closed == closed; waited++) begin
+        @(posedge core_clk);
+        // The edge cannot close before the previous list has been read from the map.
+        if (waited == 300) ready_mode = READY_HIGH;
+        if (waited > WAIT_LIMIT) fail("edge not closed with requests queued");
+      end
+
+      for (int t = 0; t <= release_delay || t <= later_delay; t++) begin
+        if (hold && !keep_low && t == release_delay) ready_mode = READY_HIGH;
+        if (t == later_delay) queue_requests($urandom_range(1, 3));
+        @(posedge core_clk);
+      end
+      if (!keep_low) wait_configuration("requests after a close");
+    end
+
+    ready_mode = READY_HIGH;
+    wait_idle("requests after a close");
+    read_slice_tables();
+    wait_configuration("tables after the closes");
+
+    $display("NOTE %0d closes, %0d deep lists, requests in the first cycle allowed: %0d after the close gap, %0d after draining fell",
+             edges, deep_lists - deep_before, requests_after_gap - gap_before, requests_after_drain - drain_before);
+    $display("NOTE %0d empty lists closed alone, draining high for %0d to %0d cycles",
+             empty_lists_alone - alone_before, empty_drain_shortest, empty_drain_longest);
+    if (deep_lists - deep_before < edges / 2 || requests_after_gap - gap_before < edges / 10 ||
+        requests_after_drain - drain_before < edges / 2) begin
+      fail("too few deep lists or requests at the first cycle allowed");
+    end
   endtask
 
   // TEST: EDGES
