@@ -156,7 +156,9 @@ Each case held for the plan as it then stood, and each is fixed.
        reaches a slice while its compactor reads the map.
      - ``drain`` (a MAP write gets ERROR until the list has been read; the
        issued descriptors are the old map's; stops repeated with table writes
-       and ``STATUS`` reads from the close on, every MAP word read back)
+       and ``STATUS`` reads from the close on, every MAP word read back); the
+       slice bench's ``tables`` run (table requests at the earliest cycle the
+       slice boundary's rule allows after each of 60 closes)
    * - S4
      - An ``hclk`` reset clears the crossing's address and data while the
        core is taking them, so a partly cleared write lands at a wrong

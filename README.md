@@ -153,6 +153,10 @@ report, a review or a failing test, and is recorded with it.
 |---|---|
 | `sched_group_table`: the bank's read entry is taken into a net of its own before its fields are selected | failing test: the four-state RTL run, since Icarus 13 does not compile a part select after a variable index |
 | `sched_picker`: the pending/done assertion checks only after the first reset cycle (a simulation-only flag; synthesis ignores assertions) | failing test: every gate-level run of the top's sign-off stopped on it from a random start, before the top's reset pipeline had reset the slices |
+| `sched_regs`: the scheduler is active (`STATUS.active` 1, table accesses get ERROR) in the cycle of each close pulse and the 3 cycles after it, until the slices show `draining` | failing test: `drain`, which stops the scheduler 48 times with a table write retried or `STATUS` read from the close on; `STATUS` read 0 while every slice still had its list to read, and a MASK or CHILD write accepted then overwrote MAP words of the closed list, so a later list issued wrong descriptors |
+| `sched_ahb_bridge`: an `hclk` reset holds the request toggle while the core side is armed, and the core side starts no request once it sees the `hclk` reset | failing test: `reset_hclk`, whose sweep of `hresetn` falls at 50 ps steps across a write's crossing tripped the assertion `request_after_transfer` (a register request with no AHB transfer since the previous one): the core performed the write a second time |
+| `sched_top`, `sched_ahb_bridge`: the `hclk` reset reaches the bridge through one register after its synchronizer (`hclk_rst_tree`), and the port is held ready and OKAY from that register's edge | failing check: `make reset-paths` on the synthesized top, where the synchronizer's asynchronous fall reached 90 of the bridge's registers, so a write cut at its data phase could be performed with part of the previous transfer's data; `reset_hclk` and `reset_both` follow the reset's end one `hclk` edge later |
+| `sched_top`: the simulation-only assertion `request_after_transfer` (synthesis ignores assertions and removes its counters) | the check that the `reset_hclk` sweep needs for the `sched_ahb_bridge` row, since a second identical write cannot be seen at the ports |
 
 ## Tools
 
