@@ -13,136 +13,50 @@ macros.
 
 ## Status
 
-**Release 1.0 is commit df33999**, and it stands as handed over: one `make
-signoff` on a clean checkout of that commit passed (exit 0, 90 min 36 s, on
-2026-12-26), but its build folder already held every result, so that run
-rebuilt nothing. Release 1.0's top could not be rebuilt from its commit: a
-rebuild from an empty build folder left top run 9 at its global-route stage
-and ended as a different layout (`runs/rebuild.rst`). Release 1.0's
-databases no longer exist. **Release 1.0.1, which is to replace it, has not
-been made.**
+**Release 1.0 is commit df33999**, and it stands as handed over
+(`runs/release.rst`). Its databases no longer exist.
 
-`make signoff` from an empty build folder at commit 6d2d0ee passed (exit 0,
-every step, in 282 min 56 s on 2026-12-27, with other runs beside it):
+Since then the top's RTL has three repairs (table in *RTL freeze*,
+`runs/rtl_repair.rst`): a table access taken in the cycles right after a
+close could overwrite MAP words of the closed list, an `hclk` reset during a
+transfer's crossing could make the core perform it twice, and the `hclk`
+reset's asynchronous fall drove the bridge's synchronous logic directly. The
+slice's RTL did not change. The top was laid out again from its synthesis.
 
-| Configuration | `signoff run --release` (empty-folder run of 6d2d0ee) | Own checks |
+Figures below are from commit 8423879 (flow and RTL as at the head of
+`main`), built on 2026-12-28 from an empty build folder by `make
+slice-abstract slice-gds slice-800` (stopped once the slice's views existed)
+and then `make signoff`, which was still running its 800 MHz top round when
+these lines were written:
+
+| Configuration | `signoff run --release` | Own checks |
 |---|---|---|
-| `sched_slice` (slice run 6) | **SIGNOFF PASS**, 29 checks, setup +12.6 ps, hold +10.9 ps | pass (scan shift, four-state, SLVT, utilization, `view-check`) |
-| `sched_top` at 1.30 ns | **SIGNOFF PASS**, 30 checks, setup +14.4 ps, hold +14.2 ps | pass (flat setup +3.3 ps at slow, flat hold +11.0 ps at fast, spread 85.1 ps; `view-check-top`) |
-| `sched_slice_800` (round on slice run 6) | **SIGNOFF PASS**, 30 checks, setup +4.7 ps, hold +11.1 ps | pass (and 0.22 % touched) |
-| `sched_top_800` at 1.25 ns | **SIGNOFF PASS**, 31 checks, setup +18.1 ps, hold +14.2 ps | pass (flat setup +5.3 ps, hold +11.1 ps; 0.03 % touched) |
+| `sched_slice` | **SIGNOFF PASS**, setup +12.6 ps, hold +10.9 ps (figures equal to slice run 6) | in `make own-checks`: pass |
+| `sched_top` at 1.30 ns (run 13, repaired RTL) | **SIGNOFF FAIL** on `record` alone: `excepted_endpoints: 384, recorded as 562`; every other check passed, setup +11.0 ps, hold +9.7 ps | `make own-checks` passed (flat timing, spread 85.6 ps slow and 76.8 ps fast, scan shift, four-state, `reset-paths`, targets) |
+| `sched_slice_800` | **SIGNOFF PASS** (setup +4.7 ps in the flow) | not run yet |
+| `sched_top_800` | not run: its round was still building | not run |
 
-It is not release 1.0.1, because its top does not repeat the working build
-of the same commit. The slice and its round came out as the working
-build's, but the top's clock-tree stage placed one register mirrored
-(`u_sequencer/g_root[30].high_word[6]`), and from there the top is another
-layout than the working build's top run 11. The step that did not repeat
-is `optimize_mirroring` at the end of the clock-tree stage. Run in a
-session that reads its database afresh, it gave one result every time.
-Commit e190ee0 moves it to the start of the global-route stage. Two runs
-with that change gave the empty-folder run's global-route database at the
-top, and slice run 6's at the slice (`runs/rebuild.rst`).
-
-The working build of 6d2d0ee (top run 11, `runs/top_route.rst`, and its
-round, `runs/eco800.rst`) also signs off at both revisions: `sched_top`
-SIGNOFF PASS (setup +2.5 ps, hold +11.1 ps), `sched_top_800` SIGNOFF PASS
-(+18.7 ps, +11.0 ps), and every own check of both revisions passes (scan
-shift once run again alone, after two makes had raced in one folder), flat
-setup at 1.30 ns by only +0.2 ps. The cause of that thin margin is that the
-final stage trims the clock trunk by threshold after the ECO stage has
-repaired. Commit abc5f02 sets the trims before the repair. Top run 12 (run
-11's route, its own build folder) then came out at +14.4 ps final and
-+11.4 ps flat setup, where run 11 had +6.1 and +0.2 ps. Its sign-off and
-round were not run.
-
-The commits after 6d2d0ee change the flow (abc5f02, the trunk trims; 1aa8a5c,
-SPEF files without a date, so that a fresh checkout does not redo the ECO
-stage on unchanged wires; e190ee0, the mirror step) and the records. The
-flow at the head of `main` has not been run from an empty folder. Only the
-parts named above have been run.
-
-`runs/signoff.csv` holds top run 10's figures and its round's; the `record`
-check of every run above passed against it (within 2 %). The table below
-is release 1.0's (slice run 6, top run 9), from its run (`runs/release.rst`).
-The figures of the runs since then are the ones above and in
-`runs/top_route.rst`, `runs/eco800.rst` and `runs/rebuild.rst`. The rest of
-this table has not been written out again for them.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (29 checks) | `runs/release.rst`, `runs/slice_route.rst`, run 6 |
-| Core clock at freeze, top | 1.30 ns, signed off | run 9: setup +5.6 ps, hold +12.3 ps: **SIGNOFF PASS** (30 checks, levels among them) | `runs/release.rst`, `runs/top_route.rst`, run 9 |
-| Core clock after ECO | 1.25 ns, signed off | slice round on slice run 6: setup +4.7 ps, hold +11.1 ps, **SIGNOFF PASS** (30 checks); top round on top run 9: setup +19.3 ps, hold +11.9 ps, **SIGNOFF PASS** (31 checks, frozen and levels among them); 0.22 % and 0.07 % of instances touched; flat setup +2.8 ps at slow, flat hold +5.4 ps at fast, spread 85.9 ps (`make own-checks-800`) | `runs/release.rst`, `runs/eco800.rst` |
-| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,608 routed (run 6) | signoff `size`, `runs/slice_route.rst` |
-| Cells, top's own logic | about 13,000 planned | 18,099 synthesized, 24,227 routed (run 9) | `doc/plan.rst`, `runs/top_route.rst` |
-| Slice utilization | at most 52% | 51.84% routed (run 6) | `make check-targets` |
-| SLVT share | at most 28% (12% at freeze) | slice 1.07%, top 0.59%, chip 0.99% (slice run 6, top run 9) | same |
-| Skew across the hierarchy | within 100 ps | 85.8 ps at slow, 74.8 ps at fast, over 17,490 clock pins; flat setup +14.6 ps at slow, flat hold +7.4 ps at fast in both modes (top run 9 on slice run 6) | `make flat-timing` |
-| Port register skew | 5% of the period | both levels pass | signoff `clocks` |
-| Clock slew | 60 ps at TT | slice 46.6 ps (run 6); top 34.2 ps (run 9) | signoff `clocks` |
-| Static IR drop | 1.0% slice, 1.0% top | slice 0.95% (run 6); top 0.64% (run 9, worst rail) | signoff `ir` |
-| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 6, top run 9) | signoff `drc`, `lvs`, `routing` |
-| Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
-| Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
-| Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.2% and 98.4% (run 9's sign-off) | signoff `coverage` |
-| Mutants, slice | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 with the slice's own bench (`tb/sched_slice_tb.sv`) | signoff `mutants` |
-| Mutants, top | same | 30 of 30, 20 of 20 on both top configurations (run 9 and its round; the 800 MHz draw's one survivor, `last_taken` in the compactor's `scan_start`, is caught since the `drain` test holds slice 3's last beats) | same |
-| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most, top 40 chains in all; every chain shifts on the final netlists (slice run 6, top run 9) | `make scan-shift-final` |
-| No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
-| Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
-
-Closed in release 1.0: both revisions at both levels
-(`runs/release.rst`). The frozen revision's levels are built to GDS at full
-size by `make`, with the ECO stage and the last hold repair on the path to
-the final database, and each has a SIGNOFF PASS (slice run 6, top run 9).
-Flat timing in both modes at both corners, the spread across the hierarchy,
-scan shift, four-state, SLVT, utilization and channels pass on them
-(`make own-checks`). The causes found and fixed on the way: the slice's
-timing views counted the constraints' output load into every output arc;
-the routed trunk's legs coupled unevenly to the channel's signal wires,
-which the final stage trims by threshold (the trims of run 6 still hold on
-run 9's route); the ECO stage's legalizer moved unchanged cells, whose nets
-then came back far round; the test-enable net, which only placement
-repaired, now gets buffers halfway to its far loads in the ECO stage; and
-the ECO stage's `repair_design` resized the slice's write-data hold
-buffers inside its slew margin, whose nets were then routed round the
-crowded M4 between the mask SRAMs, so the slice's ECO stage now keeps hold
-buffers from that repair (`runs/slice_route.rst`, runs 5 and 6). The 800
-MHz revision's rounds on those databases pass their sign-off and own
-checks, and the flat setup miss of the round on top run 7 is gone
-(`runs/eco800.rst`). The top's sign-off runs of both revisions were made
-again after the `drain` test gained slice 3's held list (commit 5d76bf5),
-with the same figures.
+The `record` failure is the expected movement of a figure after the RTL
+change (fewer excepted endpoints); `runs/signoff.csv` has not been renewed
+with `signoff run --record`, so the top is **not signed off** at this
+commit. The 800 MHz top round, its sign-off and `own-checks-800` have not
+finished. The target table of release 1.0 in `runs/release.rst` is not
+rewritten for run 13.
 
 Open:
 
-- Release 1.0.1 is not made. It needs one `make signoff` from an empty
-  build folder at the head of `main`, in a checkout that sees the locked
-  limits, whose stage checksums equal those of the working build of the
-  same commit (`make compare-checksums`). The run of 6d2d0ee took 283 min
-  with other runs beside it, inside the five hours.
-- Top run 12 (the trunk trims before the ECO repair) has not been signed
-  off, and its round has not been run. The next empty-folder run builds the
-  top again, so the top that release 1.0.1 hands over is that run's.
-- Why `optimize_mirroring` gave another result in the session that ran the
-  repairs is not known. It is a matter of the tool, and the flow now runs it
-  first in the global-route stage's session. The placement stage still ends
-  with it after its repairs. Its databases have repeated in every comparison
-  so far (both levels, `runs/rebuild.rst`), but it is open to the same fault.
-- The ECO routes cost as much as a full detailed route. Iterations 0 to 2
-  run over every worker of the die. A probe routed the changed cells' own
-  nets alone, with the rest held as special wiring: 33 nets took 2.3 min
-  with no new kind of marker. The flow does not do this yet
-  (`runs/rebuild.rst`).
-- Two makes in one build folder can run the same stamp rule at once. One
-  such pair failed with `mv: cannot stat ...1_synth.stamp.new`, and both
-  ran the slice's synthesis again (the own checks and a round, started by
-  hand). `make signoff` starts `own-checks` and `own-checks-800` as
-  sub-makes; in the run of 6d2d0ee they did not overlap.
-- Thin setup margins: the slice's 800 MHz round has +4.7 ps after its
-  route; flat setup of the empty-folder run's top is +3.3 ps at 1.30 ns.
-- The hold-buffer keep of the ECO stage is set for the slice alone; the
-  top's ECO stage does without it.
+- Renew `runs/signoff.csv` for the top by `signoff run --record` and run
+  the top's sign-off again; finish the top's 800 MHz round, its sign-off and
+  `own-checks-800`.
+- `make reset-paths` judges endpoints only (a gate before `rst_tree1` would
+  pass), reads the slices as black boxes and checks functional mode alone.
+- With an `hresetn` pulse far below its 32-cycle minimum, the request side
+  could copy an acknowledge about to change after the core has armed again
+  (found by reasoning; outside the specification, not simulated).
+- The top's bench simulates 34 to 36.5 s of its 40 s budget.
+- Earlier items stay open: placement-stage `optimize_mirroring` after its
+  repairs, the ECO routes' time, two makes in one build folder racing on a
+  stamp, thin setup margins in the 800 MHz slice round (+4.7 ps).
 
 ### RTL freeze
 
