@@ -23,6 +23,7 @@ include scripts/targets.mk
 include scripts/ir_map.mk
 include scripts/view_check.mk
 include scripts/reset_paths.mk
+include scripts/exception_endpoints.mk
 include flow/eco800.mk
 
 .PHONY: all ci ci-function ci-flow bench signoff own-checks own-checks-800

@@ -31,7 +31,7 @@ sched_top,bench_workload_start_ns,45452
 sched_top,cell_area_um2,3445.62
 sched_top,core_area_um2,79890.7
 sched_top,die_area_um2,80978.2
-sched_top,excepted_endpoints,562
+sched_top,excepted_endpoints,384
 sched_top,exceptions,16
 sched_top,hold_slack_ns,0.011144
 sched_top,max_delays_ns,1.25

@@ -73,9 +73,26 @@ repair_design -slew_margin $eco_slew_margin -max_utilization $eco_max_utilizatio
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
     -max_utilization $eco_max_utilization -sequence $setup_moves \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+# A hold buffer goes in front of a register's or a macro's data pin, which the resizer refuses while
+# the cell is kept: on the top's round on top run 13 it stopped with RSZ-3009 at a scan stitch into
+# u_sequencer/new_time[0], whose driver also feeds a repair buffer. For the hold repair the
+# sequential cells and macros are released, while the clock nets and the tree's buffers stay kept;
+# the check below still fails any clock cell that the repair changed.
+set clock_sinks {}
+foreach inst $clock_cells {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        lappend clock_sinks $inst
+    }
+}
 unset_case_analysis [get_ports $test_ports]
+foreach inst $clock_sinks {
+    $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations \
     -max_utilization $eco_max_utilization
+foreach inst $clock_sinks {
+    $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
     -max_utilization $eco_max_utilization -sequence $setup_moves \
