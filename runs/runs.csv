@@ -110,3 +110,7 @@ empty_6d2d0ee_slice,sched_slice,final: make signoff from an empty folder at 6d2d
 empty_6d2d0ee_top,sched_top,final: make signoff from an empty folder at 6d2d0ee (not run 11: one register mirrored otherwise at the clock tree; SIGNOFF PASS setup +14.4; flat setup +3.3),1300,24727,3447,79.85,15.77,0.00,14.20,0,0,rebuild.rst
 empty_6d2d0ee_slice800,sched_slice_800,round: make signoff from an empty folder at 6d2d0ee (SIGNOFF PASS),1250,26615,3673,51.84,4.67,0.00,10.10,0,0,rebuild.rst
 empty_6d2d0ee_top800,sched_top_800,round: make signoff from an empty folder at 6d2d0ee (SIGNOFF PASS setup +18.1; flat setup +5.3; 0.03 % touched),1250,24729,3448,79.85,20.02,0.00,14.16,0,0,rebuild.rst
+top_groute_17,sched_top,global route repaired (run 13: repaired RTL; flow of 8423879 from an empty folder),1300,24284,3410,79.80,0.28,0.00,10.08,0,,top_route.rst
+top_route_17,sched_top,detailed route (extracted; run 13),1300,24284,3410,79.80,-8.26,-8.26,-0.42,,0,top_route.rst
+top_eco_17,sched_top,ECO repaired (run 13; 314 hold buffers),1300,24638,3446,79.84,15.24,0.00,15.02,,0,top_route.rst
+top_final_17,sched_top,final (extracted; run 13; signoff run SIGNOFF FAIL on record alone setup +11.0; flat setup +12.5 hold +9.7 spread 85.6),1300,24638,3446,79.84,15.09,0.00,9.69,0,0,top_route.rst

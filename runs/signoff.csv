@@ -47,7 +47,7 @@ sched_top_800,bench_workload_start_ns,43597
 sched_top_800,cell_area_um2,3446
 sched_top_800,core_area_um2,79890.7
 sched_top_800,die_area_um2,80978.2
-sched_top_800,excepted_endpoints,562
+sched_top_800,excepted_endpoints,384
 sched_top_800,exceptions,16
 sched_top_800,hold_slack_ns,0.010988
 sched_top_800,max_delays_ns,1.25
