@@ -434,3 +434,83 @@ spread 85.9 ps at slow and 72.0 ps at fast, scan shift (8 and 40 chains), four-s
 final netlists, SLVT (slice 1.19 %, top 0.91 %, chip 1.14 %), utilization, channels,
 ``view-check`` and ``view-check-top`` at every corner (at most 0.9 ps), and the touched count
 (slice 0.22 %, top 0.06 %).
+
+Round 1 of the top on top run 13
+--------------------------------
+
+Top run 13 is the top with the repaired RTL (``runs/top_route.rst``). Its round first ran in the
+``make signoff`` of commit 8423879 and stopped after 62 s, in the hold repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |   9.687 |   0.000 | u_sequencer/new_time[0]$_DFFE_PP_/SI
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_sequencer/current_time\[21\]$_SDFFE_PN0P_/QN'.
+
+Run 13's worst hold path at the fast corner, +9.7 ps, is the scan stitch from
+``u_sequencer/current_time[21]`` into the scan input of ``u_sequencer/new_time[0]``, under the
+round's 10 ps hold margin; earlier rounds started above it. The round keeps every cell on a clock
+net, so that register was kept, and the resizer refused a buffer in front of its pin. In a
+session on the same database (the round's script up to its hold repair), the stitch net held the
+driver, a buffer that the round's ``repair_design`` had just put in (not kept) and the kept scan
+input; with the round's sequential cells and macros released for the hold repair alone, it put
+in one hold buffer and the path went to +14.1 ps. So ``flow/lib/eco_round.tcl`` now releases
+them for the hold repair and keeps them again after it; the clock nets and the tree's buffers
+and gates stay kept, and the round's check still fails any clock cell that changed (none did).
+The script is an input of both levels' rounds, so both ran again by ``make eco800`` (commit
+5ae28d7) in the working build, whose frozen databases came from the empty-folder build of
+8423879.
+
+The slice's round came out as before (slice run 6's round above: 26,615 cells, final setup +4.7
+ps, hold +10.1 ps; its hold repair found nothing under the margin, so the release changed
+nothing there): 59 of 26,608 cells touched, 1,903 nets routed again, 71.3 min at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - start, 1.25 ns
+     - 24,638
+     - -34.4
+     - -463.4
+     - +9.7
+   * - repaired
+     - 24,646
+     - +20.0
+     - 0
+     - +14.1
+   * - final, extracted
+     - 24,646
+     - +20.8
+     - 0
+     - +14.1
+
+The worst start path is the clock gate enable ``u_sequencer/g_root[23].u_low_gate.u_icg/ENA``.
+``repair_design`` put in 7 buffers on 45 nets over the slew margin, the setup repair resized 31
+cells (10 up, 21 by threshold), and the hold repair put in the one buffer:
+
+.. code-block:: text
+
+   eco: 37 cells changed, 74 of their nets, 1628 nets on M2 pin shapes and the marked nets routed again, 1702 in all
+   PASS touched instances sched_top: 37 of 24638 cells (0.15 %): 8 added, 0 removed, 29 resized (18 threshold swaps), 0 moved, at most 4 %
+
+The stage took 41.6 min at eight threads and its route left no marker; the final stage's
+report has no slew or capacitance pin over. In the ``make signoff`` of commit e69bc7c (``runs/rebuild.rst``),
+``signoff run signoff/sched_top_800.toml --release -j 8`` gave **SIGNOFF PASS** on
+``sched_top_800``: 31 checks, setup +16.3 ps at SS (``esync_in_edge[4]`` into the period-table
+SRAM's address), hold +14.1 ps at FF (the scan stitch from ``u_sequencer/current_time[11]`` into
+``current_time[8]``, in both modes), frozen (ports, logic, clock tree, pins, pin order and
+outline: 0 changes each), levels, equivalence, mutants, DRC and LVS among them, and ``record``
+at 18 of 18 items against the figures recorded for the round on top run 10 (its
+``excepted_endpoints`` renewed to 384 before, as for the frozen top). ``sched_slice_800`` gave
+SIGNOFF PASS as before (30 checks, setup +4.7 ps, hold +11.1 ps). ``make own-checks-800``
+passed: flat setup +9.9 ps at slow, flat hold +11.1 ps (func) and +12.1 ps (shift) at fast,
+spread 85.6 ps at slow and 76.7 ps at fast over 17,493 clock pins, scan shift (8 and 40
+chains), four-state on the final netlists, SLVT (slice 1.19 %, top 0.91 %, chip 1.14 %),
+``view-check`` and ``view-check-top`` at every corner (at most 0.9 ps), and the touched count
+(slice 0.22 %, top 0.15 %).

@@ -733,3 +733,49 @@ Start     End       Run                                                         
 23:36:03  23:36:23  openroad scripts/eco_count.tcl                                                             0.3  0
 23:36:23  23:36:34  openroad scripts/eco_count.tcl                                                             0.2  1
 ========  ========  =====================================================================================  =======  ======
+
+``make signoff`` at commit e69bc7c (repaired top, run 13)
+--------------------------------------------------------
+
+``make signoff`` ran once on a fresh clone of commit e69bc7c, with the clone's files dated before
+the build folder's results so that only changed content could start a stage again, and with
+``build/`` linked to the working build. That build folder was started empty on 2026-12-28 at
+commit 8423879 (slice run 6 repeated, top run 13), and its rounds were built again at 5ae28d7 by
+``make eco800`` (``runs/eco800.rst``, round 1 of the top on top run 13); no flow input changed
+between 5ae28d7 and e69bc7c. The run started at 18:39:00 UTC and ended after 53 min 8 s with
+exit status 0: ``signoff: every step passed``. It rebuilt no stage and no view: its tool runs
+(``build/stage_times.log``) are the own checks, their selftests and the four sign-off runs, and
+it copied the hand-off views of both revisions. Each ``report.json`` says ``release: true``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/sched_slice.toml --release -j 3``
+     - SIGNOFF PASS, 29 checks; setup +12.6 ps, hold +10.9 ps (20.2 min)
+   * - ``signoff run signoff/sched_top.toml --release -j 4``
+     - SIGNOFF PASS, 30 checks (lock, levels, record among them); setup +11.0 ps, hold +9.7 ps
+       (32.9 min)
+   * - ``signoff run signoff/sched_slice_800.toml --release -j 3``
+     - SIGNOFF PASS, 30 checks (lock, frozen); setup +4.7 ps, hold +11.1 ps (20.5 min)
+   * - ``signoff run signoff/sched_top_800.toml --release -j 8``
+     - SIGNOFF PASS, 31 checks (lock, frozen, levels, record); setup +16.3 ps, hold +14.1 ps
+       (18.4 min)
+   * - ``make own-checks``
+     - pass: scan shift (8 and 40 chains), four-state on the RTL, the synthesized and the final
+       netlists, flat setup +12.5 ps at slow, flat hold +9.7 ps at fast in both modes, spread
+       85.6 ps at slow and 76.8 ps at fast, SLVT (slice 1.07 %, top 0.83 %, chip 1.03 %),
+       utilization 51.84 %, channels, floorplan, views of both levels, ``reset-paths`` on the
+       final top, every selftest failing as it must
+   * - ``make own-checks-800``
+     - pass: flat setup +9.9 ps at slow, flat hold +11.1 ps (func) and +12.1 ps (shift) at fast,
+       spread 85.6 and 76.7 ps, SLVT (slice 1.19 %, top 0.91 %, chip 1.14 %), views (at most
+       0.9 ps), touched slice 0.22 % and top 0.15 %, ``reset-paths`` on the round's top
+
+Both revisions of the repaired top are signed off at both levels by this run. It is no run from
+an empty build folder at one commit: the frozen revision's stages are those of the empty-folder
+build of 8423879, whose flow and RTL equal e69bc7c's in every stage input but the round script,
+and the rounds were built by a separate ``make eco800`` in the same folder. An empty-folder
+``make signoff`` of this kind took 283 min for commit 6d2d0ee (section above) and has not run for
+e69bc7c.

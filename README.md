@@ -13,50 +13,86 @@ macros.
 
 ## Status
 
-**Release 1.0 is commit df33999**, and it stands as handed over
-(`runs/release.rst`). Its databases no longer exist.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at freeze, slice | 1.30 ns, signed off | run 6: setup +12.6 ps, hold +10.9 ps: **SIGNOFF PASS** (29 checks) | `runs/slice_route.rst`, run 6 |
+| Core clock at freeze, top | 1.30 ns, signed off | run 13: setup +11.0 ps, hold +9.7 ps: **SIGNOFF PASS** (30 checks, levels among them) | `runs/top_route.rst`, run 13 |
+| Core clock after ECO | 1.25 ns, signed off | slice round on slice run 6: setup +4.7 ps, hold +11.1 ps, **SIGNOFF PASS** (30 checks); top round on top run 13: setup +16.3 ps, hold +14.1 ps, **SIGNOFF PASS** (31 checks, frozen and levels among them); 0.22 % (slice) and 0.15 % (top) of instances touched; flat setup +9.9 ps at slow, flat hold +11.1 ps (func) and +12.1 ps (shift) at fast, spread 85.6 ps at slow and 76.7 ps at fast (`make own-checks-800`) | `runs/eco800.rst` |
+| Cells per slice | about 24,000 planned, `CONE_BLOCKS` 192 to 256 | 22,012 synthesized, 26,608 routed (run 6) | signoff `size`, `runs/slice_route.rst` |
+| Cells, top's own logic | about 13,000 planned | 18,138 synthesized, 24,638 routed (run 13) | `doc/plan.rst`, `runs/top_route.rst` |
+| Slice utilization | at most 52% | 51.84% routed (run 6) | `make check-targets` |
+| SLVT share | at most 28% (12% at freeze) | slice 1.07%, top 0.83%, chip 1.03% (slice run 6, top run 13) | same |
+| Skew across the hierarchy | within 100 ps | 85.6 ps at slow, 76.8 ps at fast, over 17,493 clock pins; flat setup +12.5 ps at slow, flat hold +9.7 ps at fast in both modes (top run 13 on slice run 6) | `make flat-timing` |
+| Port register skew | 5% of the period | both levels pass | signoff `clocks` |
+| Clock slew | 60 ps at TT | slice 46.6 ps (run 6); top 18.2 ps (run 13) | signoff `clocks` |
+| Static IR drop | 1.0% slice, 1.0% top (half each of the 2% per rail) | slice 0.95% (run 6); top 0.64% (run 13, worst rail) | signoff `ir` |
+| DRC and LVS | no marker | both levels pass DRC, LVS and routing (slice run 6, top run 13) | signoff `drc`, `lvs`, `routing` |
+| Group rate | at least 0.99 | 1.0000 (`FIGURE group_rate`, run `workload`) | bench |
+| Child bounds | 3 cycles in a slice, 6 across | 3 and 6 exactly (run `children`) | bench |
+| Coverage | 90% of lines and branches | slice 100% of lines and 99.1% of branches with its own bench; top 99.3% of lines and 98.5% of branches | signoff `coverage` |
+| Mutants, slice | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 with the slice's own bench (`tb/sched_slice_tb.sv`) | signoff `mutants` |
+| Mutants, top | same | 30 of 30, 20 of 20 on both top configurations | same |
+| Scan chains | at most 500 flip-flops, one clock each | slice 8 of 448 at most, top 40 chains in all; every chain shifts on the final netlists (slice run 6, top run 13) | `make scan-shift-final` |
+| No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
+| Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
 
-Since then the top's RTL has three repairs (table in *RTL freeze*,
-`runs/rtl_repair.rst`): a table access taken in the cycles right after a
-close could overwrite MAP words of the closed list, an `hclk` reset during a
-transfer's crossing could make the core perform it twice, and the `hclk`
-reset's asynchronous fall drove the bridge's synchronous logic directly. The
-slice's RTL did not change. The top was laid out again from its synthesis.
+Figures are those of one `make signoff` on a fresh clone of commit
+e69bc7c (2026-12-28 from 18:39 UTC, exit status 0 after 53 min 8 s), whose
+`signoff run --release` calls gave SIGNOFF PASS at every level of both
+revisions and whose `make own-checks` and `make own-checks-800` passed
+(`runs/rebuild.rst`, section *make signoff at commit e69bc7c*). Its build folder
+had been started empty on 2026-12-28 at commit 8423879, whose flow and RTL
+built slice run 6 (repeated) and top run 13; the rounds were built again
+there by `make eco800` at commit 5ae28d7, since their script changed (hold
+buffers may now go in front of a kept register), and the run at e69bc7c
+rebuilt nothing. A single `make signoff` from an
+empty build folder at one commit has not been run for these layouts (about
+five to six hours on this machine). Figures through the SRAMs rest on their
+typical-only Liberty and are estimates. `signoff/pending` is empty. Runs are
+recorded in `runs/` (table in `runs/runs.csv`). The picture is top run 13,
+routed.
 
-Figures below are from commit 8423879 (flow and RTL as at the head of
-`main`), built on 2026-12-28 from an empty build folder by `make
-slice-abstract slice-gds slice-800` (stopped once the slice's views existed)
-and then `make signoff`, which was still running its 800 MHz top round when
-these lines were written:
+Release 1.0 (commit df33999, `runs/release.rst`) stands as handed over; its
+databases no longer exist. Since then the top's RTL has three repairs (table
+in *RTL freeze*, `runs/rtl_repair.rst`), and the top was laid out again from
+its synthesis (run 13). The slice's RTL did not change, and slice run 6 was
+rebuilt with equal figures. The hand-off views of both revisions
+(`build/handoff/`, `build/handoff_800/`) were made by that run's build.
 
-| Configuration | `signoff run --release` | Own checks |
-|---|---|---|
-| `sched_slice` | **SIGNOFF PASS**, setup +12.6 ps, hold +10.9 ps (figures equal to slice run 6) | in `make own-checks`: pass |
-| `sched_top` at 1.30 ns (run 13, repaired RTL) | **SIGNOFF FAIL** on `record` alone: `excepted_endpoints: 384, recorded as 562`; every other check passed, setup +11.0 ps, hold +9.7 ps | `make own-checks` passed (flat timing, spread 85.6 ps slow and 76.8 ps fast, scan shift, four-state, `reset-paths`, targets) |
-| `sched_slice_800` | **SIGNOFF PASS** (setup +4.7 ps in the flow) | not run yet |
-| `sched_top_800` | not run: its round was still building | not run |
-
-The `record` failure is the expected movement of a figure after the RTL
-change (fewer excepted endpoints); `runs/signoff.csv` has not been renewed
-with `signoff run --record`, so the top is **not signed off** at this
-commit. The 800 MHz top round, its sign-off and `own-checks-800` have not
-finished. The target table of release 1.0 in `runs/release.rst` is not
-rewritten for run 13.
+Closed: the top's three RTL repairs with their tests; both revisions of the
+repaired top at both levels, signed off by the run above. The `record`
+check's `excepted_endpoints` of both top configurations was renewed (562 to
+384) by `signoff run --only exceptions --record` alone, for the reason given
+in `runs/top_route.rst` (run 13): in shift mode the reset pins' exception no
+longer reaches the bridge's 90 `hclk` registers, which now take their reset
+from `hclk_rst_tree`. The 800 MHz round's hold repair now releases registers
+and macros (it stopped with RSZ-3009 on run 13 at a scan stitch into a kept
+register). No ECO script or patch outside the flow exists: the top's trunk
+trims are part of its flow and are applied to run 13.
 
 Open:
 
-- Renew `runs/signoff.csv` for the top by `signoff run --record` and run
-  the top's sign-off again; finish the top's 800 MHz round, its sign-off and
-  `own-checks-800`.
+- A `make signoff` from an empty build folder at one commit, for the repaired
+  top (see above).
 - `make reset-paths` judges endpoints only (a gate before `rst_tree1` would
   pass), reads the slices as black boxes and checks functional mode alone.
 - With an `hresetn` pulse far below its 32-cycle minimum, the request side
   could copy an acknowledge about to change after the core has armed again
   (found by reasoning; outside the specification, not simulated).
-- The top's bench simulates 34 to 36.5 s of its 40 s budget.
+- The top's bench simulates 34 to 36.5 s of its 40 s budget; in the top's
+  sign-off of commit 8423879 the bench check counted 43 s for all its runs
+  and noted that over 40 s makes gatesim and mutants slow (no such note in
+  the run of e69bc7c).
+- Thin margins, none failing: top hold +9.7 ps at 1.30 ns (a scan stitch
+  in `u_sequencer`); the slice's 800 MHz round's setup +4.7 ps.
+- The rules for extraction, the timing views, the GDS, the final SDC and
+  the pictures follow file dates, not content (the stages' own rules compare
+  content), so in a fresh checkout they run again unless its files are dated
+  before the build folder's results.
 - Earlier items stay open: placement-stage `optimize_mirroring` after its
   repairs, the ECO routes' time, two makes in one build folder racing on a
-  stamp, thin setup margins in the 800 MHz slice round (+4.7 ps).
+  stamp.
+
 
 ### RTL freeze
 
@@ -111,6 +147,7 @@ started by hand needs the same setting to repeat make's.
 | `make *-selftest` | each own check on its bad inputs in `tests/cases/`, where it must fail |
 | `make eco800`, `make eco800-signoff` | the 800 MHz revision's timing rounds on the frozen final databases, its hand-off views in `build/handoff_800/` (`make handoff-800`), the touched-instance count and sign-off |
 | `make own-checks-800` | the own checks of the final files on the 800 MHz revision at 1.25 ns (scan shift on the frozen chain reports, four-state on the final netlists, flat timing, SLVT share, utilization and channels) and its touched-instance count, with results in `build/checks_800/` and `build/scan_800/` |
+| `make exception-endpoints` | the endpoints that each path exception of the top's two modes covers, from the final database or a netlist (`EXCEPTIONS_NETLIST`), in `build/checks/`; it judges nothing, and explains a change of the `record` check's `excepted_endpoints` |
 | `make ir-map` | the static IR drop map of the top from its sign-off run (`runs/sched_top_ir.png`) |
 
 `build/` holds every result and is not committed.
