@@ -116,3 +116,7 @@ top_eco_17,sched_top,ECO repaired (run 13; 314 hold buffers),1300,24638,3446,79.
 top_final_17,sched_top,final (extracted; run 13; signoff run SIGNOFF FAIL on record alone setup +11.0; flat setup +12.5 hold +9.7 spread 85.6),1300,24638,3446,79.84,15.09,0.00,9.69,0,0,top_route.rst
 slice800_round_3,sched_slice_800,800 MHz round on slice run 6 again (eco_round.tcl releasing registers for hold; equal figures; SIGNOFF PASS in make signoff of e69bc7c),1250,26615,3673,51.84,4.67,0.00,10.10,0,0,eco800.rst
 top800_round_5,sched_top_800,800 MHz round on top run 13 (final extracted; 0.15 % touched; SIGNOFF PASS setup +16.3 hold +14.1 in make signoff of e69bc7c; flat setup +9.9 hold +11.1),1250,24646,3446,79.84,20.79,0.00,14.10,0,0,eco800.rst
+empty_1516a47_slice,sched_slice,final: make signoff from an empty folder at 1516a47 (slice run 6 repeated; every stage DEF and GDS equal to the working build; SIGNOFF PASS setup +12.6 hold +10.9),1300,26608,3673,51.84,12.59,0.00,10.15,0,0,rebuild.rst
+empty_1516a47_top,sched_top,final: make signoff from an empty folder at 1516a47 (top run 13 repeated; every stage DEF and GDS equal; SIGNOFF PASS setup +11.0 hold +9.7; flat setup +12.5 hold +9.7 spread 85.6),1300,24638,3446,79.84,15.09,0.00,9.69,0,0,rebuild.rst
+empty_1516a47_slice800,sched_slice_800,800 MHz round: make signoff from an empty folder at 1516a47 (round on slice run 6 repeated; SIGNOFF PASS setup +4.7 hold +11.1),1250,26615,3673,51.84,4.67,0.00,10.10,0,0,rebuild.rst
+empty_1516a47_top800,sched_top_800,800 MHz round: make signoff from an empty folder at 1516a47 (round on top run 13 repeated; 0.15 % touched; SIGNOFF PASS setup +16.3 hold +14.1; flat setup +9.9 hold +11.1),1250,24646,3446,79.84,20.79,0.00,14.10,0,0,rebuild.rst

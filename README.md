@@ -36,28 +36,28 @@ macros.
 | No control output unknown after reset | four-state simulation | passes on the RTL, the synthesized and the final netlists | `make four-state-final` |
 | Channels | at most 12 um | 6.3 um between slices, 7.6 um south, 7.3 um north | `make check-targets` |
 
-Figures are those of one `make signoff` on a fresh clone of commit
-e69bc7c (2026-12-28 from 18:39 UTC, exit status 0 after 53 min 8 s), whose
+Figures are those of one `make signoff` from an empty build folder on a
+fresh clone of commit 1516a47, with no result copied in and no file redated
+(2026-12-28 from 20:49 UTC, exit status 0 after 285 min 23 s), whose
 `signoff run --release` calls gave SIGNOFF PASS at every level of both
 revisions and whose `make own-checks` and `make own-checks-800` passed
-(`runs/rebuild.rst`, section *make signoff at commit e69bc7c*). Its build folder
-had been started empty on 2026-12-28 at commit 8423879, whose flow and RTL
-built slice run 6 (repeated) and top run 13; the rounds were built again
-there by `make eco800` at commit 5ae28d7, since their script changed (hold
-buffers may now go in front of a kept register), and the run at e69bc7c
-rebuilt nothing. A single `make signoff` from an
-empty build folder at one commit has not been run for these layouts (about
-five to six hours on this machine). Figures through the SRAMs rest on their
-typical-only Liberty and are estimates. `signoff/pending` is empty. Runs are
-recorded in `runs/` (table in `runs/runs.csv`). The picture is top run 13,
-routed.
+(`runs/rebuild.rst`, section *make signoff from an empty build folder
+(commit 1516a47)*). The design is signed off at both revisions by that run.
+Every stage database and final GDS of that run equals the working build's
+(`make compare-checksums`: all 24 files equal), so slice run 6, top run 13
+and their 800 MHz rounds are what the flow builds from an empty folder. The
+hand-off views of both revisions (`build/handoff/`, `build/handoff_800/`)
+come from that run; they equal the working build's file for file, except
+that in the four 800 MHz SDC files two pairs of derate lines stand in the
+other order. Figures through the SRAMs rest on their typical-only Liberty and
+are estimates. `signoff/pending` is empty. Runs are recorded in `runs/`
+(table in `runs/runs.csv`). The picture is top run 13, routed.
 
 Release 1.0 (commit df33999, `runs/release.rst`) stands as handed over; its
 databases no longer exist. Since then the top's RTL has three repairs (table
 in *RTL freeze*, `runs/rtl_repair.rst`), and the top was laid out again from
 its synthesis (run 13). The slice's RTL did not change, and slice run 6 was
-rebuilt with equal figures. The hand-off views of both revisions
-(`build/handoff/`, `build/handoff_800/`) were made by that run's build.
+rebuilt with equal figures.
 
 Closed: the top's three RTL repairs with their tests; both revisions of the
 repaired top at both levels, signed off by the run above. The `record`
@@ -72,8 +72,6 @@ trims are part of its flow and are applied to run 13.
 
 Open:
 
-- A `make signoff` from an empty build folder at one commit, for the repaired
-  top (see above).
 - `make reset-paths` judges endpoints only (a gate before `rst_tree1` would
   pass), reads the slices as black boxes and checks functional mode alone.
 - With an `hresetn` pulse far below its 32-cycle minimum, the request side
@@ -82,7 +80,7 @@ Open:
 - The top's bench simulates 34 to 36.5 s of its 40 s budget; in the top's
   sign-off of commit 8423879 the bench check counted 43 s for all its runs
   and noted that over 40 s makes gatesim and mutants slow (no such note in
-  the run of e69bc7c).
+  the runs of e69bc7c and 1516a47).
 - Thin margins, none failing: top hold +9.7 ps at 1.30 ns (a scan stitch
   in `u_sequencer`); the slice's 800 MHz round's setup +4.7 ps.
 - The rules for extraction, the timing views, the GDS, the final SDC and
